@@ -1,0 +1,221 @@
+TAP instructions and registers
+==============================
+
+The cluster top has an IEEE 1149.1 test access port on its west edge. It
+identifies the block, and it starts the memory BIST of all 64 SRAM macros and
+reads back one pass/fail bit for each. The TAP has no boundary-scan register.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``tck``
+     - in
+     - Test clock, 25 MHz at most, asynchronous to ``clk`` and ``ring_clk``.
+   * - ``tms``
+     - in
+     - Test mode select, sampled on the rising edge of ``tck``.
+   * - ``tdi``
+     - in
+     - Test data in, sampled on the rising edge of ``tck``.
+   * - ``tdo``
+     - out
+     - Test data out, changes on the falling edge of ``tck``.
+   * - ``trst_n``
+     - in
+     - Test reset, active low, asynchronous.
+
+The controller has the sixteen states of IEEE 1149.1. Instructions and data
+are shifted least significant bit first. A new instruction takes effect in
+Update-IR, and ``MBIST_CTRL`` is written in Update-DR.
+
+Instruction register
+--------------------
+
+The instruction register is 4 bits wide. Capture-IR loads 0101, so the first
+two bits shifted out are 1 and 0, as the standard requires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+     - Length
+   * - 0001
+     - IDCODE
+     - device identification
+     - 32
+   * - 1000
+     - MBIST_CTRL
+     - BIST start
+     - 1
+   * - 1001
+     - MBIST_STATUS
+     - BIST done and results
+     - 65
+   * - 1111
+     - BYPASS
+     - bypass
+     - 1
+   * - any other
+     - BYPASS
+     - bypass
+     - 1
+
+Data registers
+--------------
+
+IDCODE
+~~~~~~
+
+The value is 0x15253001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - ``[31:28]``
+     - version
+     - 0x1
+   * - ``[27:12]``
+     - part number
+     - 0x5253
+   * - ``[11:1]``
+     - manufacturer identity
+     - 0x000, assigned at chip integration
+   * - ``[0]``
+     - fixed
+     - 1
+
+The version counts the block's releases. The part number is the same value as
+the ring register ``ID``, so a host can match the two paths. The manufacturer
+field holds 0 because the JEDEC code is the chip's, not the block's, and it must
+be set before the chip's identification is used on a board.
+
+BYPASS
+~~~~~~
+
+One bit. Capture-DR loads 0.
+
+MBIST_CTRL
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Reset
+     - Description
+   * - ``[0]``
+     - ``start``
+     - 0
+     - Capture-DR loads the current value. Update-DR writes the shifted value.
+       A rising edge of ``start``, seen in the core domain through a
+       two-stage synchronizer, starts the BIST of all eight partitions
+       together.
+
+Only the rising edge acts, so a second run needs ``start`` written to 0 and
+then to 1. Writing 0 does not stop a run.
+
+MBIST_STATUS
+~~~~~~~~~~~~
+
+65 bits, read only, loaded in Capture-DR. Bits shifted in are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Description
+   * - ``[0]``
+     - ``done``
+     - Every partition has finished since the last start. Stays 1 until the
+       next start or a core reset.
+   * - ``[8k+b+1]``
+     - ``fail``
+     - Bank *b* (0 to 7) of partition *k* (``u_part0`` to ``u_part7``) failed
+       its last BIST. Reads 0 while ``done`` is 0.
+
+So bits ``[8:1]`` belong to ``u_part0``, bank 0 at bit 1, and bits
+``[64:57]`` to ``u_part7``.
+
+Reset
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - TAP controller
+     - Instruction
+     - ``MBIST_CTRL``
+     - BIST and its results
+   * - ``trst_n`` low
+     - Test-Logic-Reset, at once
+     - IDCODE
+     - 0
+     - kept; a running BIST goes on
+   * - five ``tck`` edges with ``tms`` high
+     - Test-Logic-Reset
+     - IDCODE
+     - kept
+     - kept
+   * - core reset (``rst_n``)
+     - kept
+     - kept
+     - kept
+     - cleared, ``done`` = 0
+
+``trst_n`` acts without ``tck``, so the TAP is in Test-Logic-Reset whenever
+``trst_n`` is low, even with the test clock stopped. The controller, the
+instruction register and ``MBIST_CTRL`` use flip-flops with an asynchronous
+reset, and the TAP's registers are not in the scan chains.
+
+BIST through the TAP
+--------------------
+
+``clk`` must run at its functional rate, and the core reset must have ended.
+Traffic may go on, since each partition holds its request channel and its
+refill FIFO while its BIST runs. The bank contents are lost, so every core must
+load its window again afterwards.
+
+1. Reset the TAP, with ``trst_n`` low and then high, or with five ``tck``
+   cycles of ``tms`` = 1. Then take ``tms`` = 0 for one cycle to reach
+   Run-Test/Idle.
+2. Scan the instruction MBIST_CTRL: ``tms`` 1, 1, 0, 0 to reach Shift-IR, then
+   shift ``tdi`` 0, 0, 0, 1 with ``tms`` = 1 on the last bit, then ``tms`` 1, 0
+   through Update-IR to Run-Test/Idle. ``tdo`` returns 1, 0, 1, 0.
+3. Write ``start`` = 1: ``tms`` 1, 0, 0 to reach Shift-DR, shift ``tdi`` = 1
+   with ``tms`` = 1, then ``tms`` 1, 0 through Update-DR to Run-Test/Idle. If
+   ``start`` may already be 1 from an earlier run, write 0 first the same way.
+4. Wait in Run-Test/Idle for at least 100 ``tck`` cycles (4 us). A run takes
+   about 2,600 core cycles, 2.6 us at 1.0 GHz.
+5. Scan the instruction MBIST_STATUS (``tdi`` 1, 0, 0, 1) as in step 2.
+6. Scan 65 bits of data as in step 3, with ``tdi`` = 0. The first bit out is
+   ``done``. If it is 0, wait and repeat this step.
+7. The BIST passed when ``done`` is 1 and all 64 ``fail`` bits are 0.
+   Otherwise each bit that is 1 names a failing macro.
+8. Write ``start`` = 0 through MBIST_CTRL, so the next run can start.
+
+A core reset during the run stops it and clears ``done``, so a status read
+after it shows ``done`` = 0 until BIST is started again.
+
+Not implemented
+---------------
+
+The block has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not
+implemented, and their codes, like every code not listed above, select BYPASS.
+HIGHZ, CLAMP and the other optional instructions are not implemented either.
+Because the mandatory boundary-scan instructions are missing, the TAP is a
+block-level test port and does not by itself make the chip compliant with
+IEEE 1149.1. The chip's own TAP or its test network has to reach it.
