@@ -134,7 +134,8 @@ cycle *c + n - 1* for a transfer in cycle *c*.
      - Refill FIFO entry.
    * - 5
      - partition
-     - Write register: filter decision, two bank selects, address and data.
+     - Write queue: filter decision, bank pair, address and data. Its three
+       entries hold a write while reads keep the banks.
    * - 6
      - partition
      - SRAM write, captured by the two banks.
@@ -190,7 +191,7 @@ through two port buffers (partition and top), which is why the partitions
 stand flush with the top's south edge.
 
 Refills and reads share the banks. An accepted read keeps its bank cycle, and
-a refill write that meets it waits one cycle. ``srch_req_ready`` is computed
+a refill write that meets it waits in the write queue. ``srch_req_ready`` is computed
 from registered FIFO state and is low for one cycle for each written beat, so
 a refill of *n* written beats costs exactly *n* read cycles and a dropped beat
 costs none.
@@ -244,8 +245,8 @@ Cluster top
        round robin and holds ``REFILL_DEPTH`` credits for its partition's FIFO.
        A beat retires when its mask is empty.
    * - repeaters
-     - (in ``rsi_cluster``)
-     - One register on each crossbar output and each credit return.
+     - ``rsi_repeater``
+     - One register on each crossbar output, and one on each credit return.
    * - ring node and registers
      - ``rsi_ring_node``, ``rsi_cluster_config``
      - Node 8 of the ring: picture-to-core map, ``WM_RESET``, ``STATUS``,
@@ -259,7 +260,7 @@ Cluster top
      - Starts the eight partition controllers together and collects their
        results.
    * - reset, scan and port cells
-     - ``rsi_sync``, lockup latches, buffers
+     - ``rsi_reset_sync``, ``rsi_sync``, lockup latches, buffers
      - Reset synchronizers and pipelines, lockup latches, a buffer at every
        port.
 
@@ -287,10 +288,10 @@ Partition
      - Window (picture, first column group, first line), the count of each
        group, the local watermark, the refill filter, the error count and the
        precomputed clamp minima.
-   * - write path
-     - (in ``rsi_partition``)
-     - A beat is two column words and writes an even and an odd bank in one
-       cycle.
+   * - write queue
+     - ``rsi_write_queue``
+     - Three entries. A beat is two column words and writes an even and an
+       odd bank in one cycle, as soon as no read holds them.
    * - bank wrapper (8)
      - ``rsi_sram_bank``
      - One ``fakeram_256x64``, its BIST multiplexer and its test-mode wrapper.
@@ -302,7 +303,7 @@ Partition
      - ``rsi_mbist``
      - March C- on the eight banks in parallel, one fail bit per bank.
    * - ring node and registers
-     - ``rsi_ring_node``, ``rsi_config_transfer``
+     - ``rsi_ring_node``, ``rsi_partition_config``, ``rsi_config_transfer``
      - Node ``part_id``: ``RANGE`` and ``ERRORS``, with the handshake that
        copies ``RANGE`` into the core domain.
 
@@ -323,8 +324,9 @@ Refill FIFO depth
 -----------------
 
 A crossbar output may send only while it holds a credit, and a credit comes
-back only after its beat has left the partition's FIFO. The round trip, from a
-credit spent to the same credit spent again, is seven cycles:
+back only after its beat has left the partition's FIFO. A credit spent in
+cycle 1 can be spent again in cycle 7, so the round trip is seven cycles
+counted inclusively, and each credit is out of the counter for six:
 
 .. list-table::
    :header-rows: 1
@@ -332,27 +334,28 @@ credit spent to the same credit spent again, is seven cycles:
    * - Cycle
      - Step
    * - 1
-     - Output grants the beat and spends a credit.
+     - Output grants the beat and spends a credit. Crossbar output register.
    * - 2
      - Repeater register.
    * - 3
      - Beat written into the refill FIFO.
    * - 4
-     - Beat leaves the FIFO, ``rf_credit`` registered.
+     - Beat leaves the FIFO (the head is taken in every cycle outside BIST),
+       ``rf_credit`` registered.
    * - 5
-     - Credit in the return repeater.
+     - Credit return register at the top.
    * - 6
      - Credit counter incremented.
    * - 7
-     - Credit available to the arbiter again.
+     - Credit spent again.
 
-With ``REFILL_DEPTH`` = *D*, one output can send at most *D* / 7 beats per
-cycle. A depth below seven therefore throttles a link that streams to the
+With ``REFILL_DEPTH`` = *D*, one output sends at most *D* beats in any six
+cycles. A depth below six therefore throttles a link that streams to the
 partition, and since a link waits for its slowest target, it throttles every
-partition that the link feeds. The planned depth is 8. It covers the loop
-plus the one cycle that a write waits for its bank when a read holds it. The
-range allowed is 4 to 16. At 4 a streaming link runs at 4/7 of its rate.
-Each entry costs 164 scan flip-flops and its share of the read multiplexer,
+partition that the link feeds. The planned depth is 8, which leaves room for
+one more register stage in each direction if the wires of the top need it. The
+range allowed is 4 to 16. At 4 a streaming link runs at two thirds of its
+rate. Each entry costs 164 flip-flops and its share of the head multiplexer,
 about 76 um2 of cells or 141 um2 of core at 54%. Going from 8 to 16 entries
 grows the partition's core by about 7%, and going to 4 shrinks it by about 3%,
 which makes the depth the parameter that moves the partition's size most.
@@ -363,30 +366,30 @@ Sizes
 The cell counts are estimates until the first synthesis. The partition's
 23,000 cells are mostly the aligner's multiplexers and the pipeline registers.
 
-.. list-table:: Partition flip-flops (estimate)
+.. list-table:: Partition flip-flops, as elaborated from the RTL
    :header-rows: 1
 
    * - Unit
      - Flip-flops
      - Count
    * - refill FIFO
-     - 8 x 164 and pointers
-     - 1,320
-   * - write register
-     - two words, selects, address
-     - 140
-   * - prefetch unit
-     - window, eight counts, watermark, minima, errors
-     - 200
+     - 8 x 164, pointers and occupancy
+     - 1,330
+   * - write queue
+     - 3 x (128 data, pair, address)
+     - 420
    * - read pipeline
-     - request, addresses, capture, rotation, output
-     - 1,600
-   * - BIST, ring node, configuration, reset
-     - 
-     - 120
+     - request, addresses, capture (512), rotation (504), output (448)
+     - about 1,800
+   * - other
+     - window, counts, watermark, clamp minima, errors, BIST, ring node,
+       configuration copy, reset
+     - about 650
    * - total
      - 
-     - about 3,400
+     - 4,195
+
+The top elaborates to about 6,470 flip-flops, 115 of them in the TAP.
 
 .. list-table:: Cells (estimate)
    :header-rows: 1
@@ -396,20 +399,20 @@ The cell counts are estimates until the first synthesis. The partition's
      - Main parts
    * - partition
      - 23,000
-     - 3,400 flip-flops, 6,700 aligner multiplexers (512 bits of word
+     - 4,200 flip-flops, 6,700 aligner multiplexers (512 bits of word
        rotation and 448 bits of pixel shift, about seven 2:1 cells each), FIFO
        and write multiplexers, about 690 port buffers, hold buffers at the
        bank pins
    * - top
-     - 16,000 to 20,000
-     - 5,350 port buffers, about 5,600 flip-flops, 4,900 crossbar select
-       cells, wire repeaters
+     - 16,000, likely 20,000 or more
+     - 5,350 port buffers, 6,470 flip-flops, 4,900 crossbar select cells,
+       wire repeaters
    * - placed
      - about 200,000
      - 8 x 23,000 + 16,000, and 64 macros
 
 The top's 16,000 is the first estimate. Counted from its ports and its data
-path it comes nearer 20,000, which the first synthesis settles.
+path it comes to 20,000 or more, which the first synthesis settles.
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -571,17 +574,17 @@ their test enable on ``scan_en``.
      - Flip-flops
      - Per chain
    * - partition
-     - about 3,400
-     - about 850 in each of 4 chains
+     - 4,195
+     - about 1,049 in each of 4 chains
    * - top, scanned
-     - about 5,500
-     - about 170 in each of 32 segments
+     - about 6,350
+     - about 198 in each of 32 segments
    * - top chain
      - 
-     - about 1,020, within 20 flip-flops (2%) of the mean
+     - about 1,247, within 25 flip-flops (2%) of the mean
 
 The top segments are sized after placement so that every top chain is within
-2% of the mean. A pattern then shifts in about 1,020 cycles, 10.2 us at
+2% of the mean. A pattern then shifts in about 1,250 cycles, 12.5 us at
 100 MHz. The TAP controller, the instruction register, ``MBIST_CTRL`` and the
 TAP's data registers are not scanned, because the TAP controls test. They are
 listed in *TAP instructions and registers*.
@@ -617,5 +620,6 @@ The platform's macro has one Liberty view, typical at 0.7 V and 25 C, with a
 that rests on it is an estimate: the capture-register slack, setup and hold at
 the bank pins at the slow and fast corners, the derated 240 ps read, and the
 SRAM share of power and IR drop (3 mW per macro is the requirement's figure,
-not the model's). The cell counts, flip-flop counts, chain lengths and floor
-plan sizes above are estimates until the first synthesis and placement.
+not the model's). The cell counts, chain lengths and floorplan sizes above are
+estimates until the first synthesis and placement, and the flip-flop counts
+are those of the RTL before synthesis.
