@@ -25,14 +25,18 @@ Ports
      - Test data in, sampled on the rising edge of ``tck``.
    * - ``tdo``
      - out
-     - Test data out, changes on the falling edge of ``tck``.
+     - Test data out, changes on the falling edge of ``tck``. It is driven
+       at all times and is 0 outside Shift-IR and Shift-DR.
    * - ``trst_n``
      - in
      - Test reset, active low, asynchronous.
 
 The controller has the sixteen states of IEEE 1149.1. Instructions and data
-are shifted least significant bit first. A new instruction takes effect in
-Update-IR, and ``MBIST_CTRL`` is written in Update-DR.
+are shifted least significant bit first. A new instruction, and a new value of
+``MBIST_CTRL``, is taken at the rising edge of ``tck`` that leaves Update-IR or
+Update-DR, half a cycle later than the standard's falling edge. No register
+reacts to that difference, because every data register is captured and shifted
+on rising edges in states that follow.
 
 Instruction register
 --------------------
@@ -124,7 +128,11 @@ MBIST_CTRL
        together.
 
 Only the rising edge acts, so a second run needs ``start`` written to 0 and
-then to 1. Writing 0 does not stop a run.
+then to 1. Writing 0 does not stop a run, and a rising edge during a run has
+no further effect: ``done`` rises when the running test ends. The core-domain
+copy of ``start`` comes out of a core reset as 1, so a ``start`` left at 1
+does not restart the test after a core reset. It must be written to 0 and then
+to 1.
 
 MBIST_STATUS
 ~~~~~~~~~~~~
@@ -179,7 +187,35 @@ Reset
 ``trst_n`` acts without ``tck``, so the TAP is in Test-Logic-Reset whenever
 ``trst_n`` is low, even with the test clock stopped. The controller, the
 instruction register and ``MBIST_CTRL`` use flip-flops with an asynchronous
-reset, and the TAP's registers are not in the scan chains.
+reset. The shift registers and ``tdo`` have no reset, so ``tdo`` is unknown
+after power-up until the first falling edge of ``tck``.
+
+The TAP's registers are not in the scan chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Reset
+   * - controller state
+     - 4
+     - ``trst_n``
+   * - instruction
+     - 4
+     - ``trst_n``, Test-Logic-Reset
+   * - ``MBIST_CTRL``
+     - 1
+     - ``trst_n``
+   * - instruction shift register
+     - 4
+     - none
+   * - IDCODE, BYPASS, ``MBIST_CTRL`` and ``MBIST_STATUS`` shift registers
+     - 32, 1, 1, 65
+     - none
+   * - ``tdo`` register
+     - 1
+     - none
 
 BIST through the TAP
 --------------------
