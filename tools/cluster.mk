@@ -1,0 +1,5 @@
+# the top's synthesis call, beside those of tools.mk
+
+# $(call synthesize_cluster,OUT_DIR,SDC,THREADS,PARTITION_LIB,SOURCES)
+synthesize_cluster = $(SYNTHESIS_EXE) $(TOOLS_DIR)/synth_cluster.tcl $(1) $(2) $(3) $(4) $(5) \
+  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; false; }
