@@ -1,0 +1,93 @@
+REPO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(REPO_ROOT)/tools/tools.mk
+include $(REPO_ROOT)/tools/cluster.mk
+
+CLUSTER_BUILD := $(REPO_ROOT)/build/rsi_cluster
+CLUSTER_THREADS ?= 4
+CLUSTER_RTL = $(REPO_ROOT)/rtl/rsi_pkg.sv $(filter-out %/rsi_pkg.sv,$(wildcard $(REPO_ROOT)/rtl/*.sv))
+CLUSTER_SDC ?= $(REPO_ROOT)/constraints/rsi_cluster/flow.sdc
+CLUSTER_CONFIG = $(REPO_ROOT)/flow/rsi_cluster/config.mk
+CLUSTER_RESULTS = $(CLUSTER_BUILD)/flow/results/asap7/rsi_cluster/base
+CLUSTER_LOGS = $(CLUSTER_BUILD)/flow/logs/asap7/rsi_cluster/base
+CLUSTER_REPORTS = $(CLUSTER_BUILD)/flow/reports/asap7/rsi_cluster/base
+
+# The partition's abstract comes from its own flow. Until that writes one, a
+# stand-in of the planned size and pin sides lets the top go ahead.
+CLUSTER_PARTITION_VIEWS ?= $(CLUSTER_BUILD)/placeholder
+
+# the platform's list, and every flop without a scan twin but the TAP's
+CLUSTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# the netlist comes from synthesis, so the stock flow must never remake it
+CLUSTER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CLUSTER_CONFIG) WORK_HOME=$(CLUSTER_BUILD)/flow \
+  REPO_ROOT=$(REPO_ROOT) CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_SDC=$(CLUSTER_SDC) \
+  CLUSTER_PARTITION_VIEWS=$(CLUSTER_PARTITION_VIEWS) \
+  NUM_CORES=$(CLUSTER_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(CLUSTER_DONT_USE)" \
+  -o $(CLUSTER_RESULTS)/1_2_yosys.v -o $(CLUSTER_RESULTS)/1_2_yosys.sdc
+
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-export cluster-route-check cluster-early \
+  cluster-image ci-cluster
+
+$(CLUSTER_BUILD)/placeholder/rsi_partition.lef $(CLUSTER_BUILD)/placeholder/rsi_partition.lib: \
+    $(REPO_ROOT)/scripts/cluster_placeholder.tcl
+	tclsh $< $(CLUSTER_BUILD)/placeholder
+
+# synthesis, with the partition as a black box timed by its abstract
+cluster-synth: $(CLUSTER_BUILD)/synth.v
+
+$(CLUSTER_BUILD)/synth.v: $(CLUSTER_RTL) $(CLUSTER_SDC) $(REPO_ROOT)/tools/synth_cluster.tcl \
+    $(CLUSTER_PARTITION_VIEWS)/rsi_partition.lib
+	mkdir -p $(CLUSTER_BUILD)
+	$(call synthesize_cluster,$(CLUSTER_BUILD),$(CLUSTER_SDC),$(CLUSTER_THREADS),$(CLUSTER_PARTITION_VIEWS)/rsi_partition.lib,$(CLUSTER_RTL))
+
+# layout: the constraints source their neighbours by their own path, so the
+# flow reads them through a one-line file; hooks that the stock rules do not
+# track restart the flow from their stage
+$(CLUSTER_RESULTS)/1_synth.odb: $(CLUSTER_BUILD)/synth.v $(CLUSTER_SDC) $(CLUSTER_CONFIG) \
+    $(CLUSTER_PARTITION_VIEWS)/rsi_partition.lef
+	mkdir -p $(CLUSTER_RESULTS)
+	cp $(CLUSTER_BUILD)/synth.v $(CLUSTER_RESULTS)/1_2_yosys.v
+	echo "source $(CLUSTER_SDC)" > $(CLUSTER_RESULTS)/1_2_yosys.sdc
+	$(CLUSTER_FLOW) do-1_synth
+
+$(CLUSTER_RESULTS)/hooks.floorplan: $(addprefix $(REPO_ROOT)/scripts/cluster_,floorplan.tcl \
+    partitions.tcl pins.tcl scan_swap.tcl pdn.tcl)
+	rm -f $(CLUSTER_RESULTS)/2_1_floorplan.odb
+	touch $@
+
+$(CLUSTER_RESULTS)/hooks.place: $(addprefix $(REPO_ROOT)/scripts/cluster_,place.tcl scan.tcl)
+	rm -f $(CLUSTER_RESULTS)/3_1_place_gp_skip_io.odb
+	touch $@
+
+cluster-floorplan: $(CLUSTER_RESULTS)/1_synth.odb $(CLUSTER_RESULTS)/hooks.floorplan
+	$(CLUSTER_FLOW) floorplan
+
+cluster-place: cluster-floorplan $(CLUSTER_RESULTS)/hooks.place
+	$(CLUSTER_FLOW) place
+
+# placed view, timing and a global route of the placed cells
+cluster-export: $(CLUSTER_BUILD)/placed.def
+
+$(CLUSTER_BUILD)/placed.def: cluster-place $(REPO_ROOT)/scripts/cluster_export.tcl
+	cd $(CLUSTER_BUILD) && CLUSTER_RESULTS=$(CLUSTER_RESULTS) CLUSTER_BUILD=$(CLUSTER_BUILD) \
+	  CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_PARTITION_VIEWS=$(CLUSTER_PARTITION_VIEWS) \
+	  $(call layout_script,$(REPO_ROOT)/scripts/cluster_export.tcl,$(CLUSTER_BUILD)/export.log)
+	grep '^placed' $(CLUSTER_BUILD)/export.log
+
+cluster-route-check: $(CLUSTER_BUILD)/placed.def
+	cd $(CLUSTER_BUILD) && CLUSTER_RESULTS=$(CLUSTER_RESULTS) CLUSTER_BUILD=$(CLUSTER_BUILD) \
+	  $(call layout_script,$(REPO_ROOT)/scripts/cluster_route_check.tcl,$(CLUSTER_BUILD)/route_check.log)
+	grep '^global route' $(CLUSTER_BUILD)/route_check.log
+
+# the sign-off command's early checks, on the placed layout
+cluster-early: $(CLUSTER_BUILD)/placed.def
+	cd $(REPO_ROOT) && signoff run signoff/rsi_cluster.toml --early $(CLUSTER_BUILD)/placed.def
+
+# picture of the placed top
+cluster-image: $(CLUSTER_BUILD)/placed.def
+	cd $(CLUSTER_BUILD) && QT_QPA_PLATFORM=offscreen CLUSTER_BUILD=$(CLUSTER_BUILD) \
+	  CLUSTER_PARTITION_VIEWS=$(CLUSTER_PARTITION_VIEWS) \
+	  openroad -exit -no_init $(REPO_ROOT)/scripts/cluster_image.tcl > image.log 2>&1
+
+ci-cluster: cluster-early

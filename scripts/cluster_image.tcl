@@ -1,0 +1,38 @@
+# placed top: partitions, cells coloured by unit, M7 straps and pins
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(CLUSTER_BUILD)
+
+proc draw {output} {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Layers/M7" visible true
+  gui::set_display_controls "Nets/Power" visible true
+  gui::set_display_controls "Nets/Ground" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Misc/Instances/Pins" visible true
+  gui::set_display_controls "Misc/Regions" visible true
+
+  # Cells are too small to be drawn at this scale, so each unit is
+  # highlighted: links, crossbar, repeaters, watermark table, configuration
+  # and test, port buffers.
+  select -type Inst -name *u_link* -highlight 0
+  select -type Inst -name u_crossbar* -highlight 1
+  select -type Inst -name *u_repeater* -highlight 2
+  select -type Inst -name u_watermark* -highlight 3
+  foreach unit {u_config u_tap u_mbist u_core_reset u_ring_reset scan_lockup} {
+    select -type Inst -name $unit* -highlight 4
+  }
+  select -type Inst -name input* -highlight 5
+  select -type Inst -name output* -highlight 5
+  gui::clear_selections
+
+  gui::fit
+  save_image -resolution 0.75 $output
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $::env(CLUSTER_PARTITION_VIEWS)/rsi_partition.lef
+read_def $build/placed.def
+gui::show "draw $build/rsi_cluster_placed.png" false

@@ -1,0 +1,8 @@
+read_db $::env(CLUSTER_RESULTS)/3_place.odb
+
+# the platform's layer adjustment, M2 to M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set build $::env(CLUSTER_BUILD)
+global_route -allow_congestion -congestion_report_file $build/congestion.rpt -verbose
