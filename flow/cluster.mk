@@ -78,7 +78,7 @@ $(CLUSTER_BUILD)/placed.def: cluster-place $(REPO_ROOT)/scripts/cluster_export.t
 cluster-route-check: $(CLUSTER_BUILD)/placed.def
 	cd $(CLUSTER_BUILD) && CLUSTER_RESULTS=$(CLUSTER_RESULTS) CLUSTER_BUILD=$(CLUSTER_BUILD) \
 	  $(call layout_script,$(REPO_ROOT)/scripts/cluster_route_check.tcl,$(CLUSTER_BUILD)/route_check.log)
-	grep '^global route' $(CLUSTER_BUILD)/route_check.log
+	grep -E 'GRT-9010|GRT-9011|GRT-0018|^Total ' $(CLUSTER_BUILD)/route_check.log
 
 # the sign-off command's early checks, on the placed layout
 cluster-early: $(CLUSTER_BUILD)/placed.def

@@ -16,6 +16,7 @@ write_verilog -remove_cells {TAPCELL*} $build/placed.v
 # timing at placement, slow corner with its derates
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $build/placed_setup.rpt
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end -digits 1 > $build/placed_endpoints.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/placed_hold.rpt
 puts "placed setup wns [format %.1f [worst_slack -max]] ps tns [format %.1f [total_negative_slack -max]] ps"
 puts "placed hold wns [format %.1f [worst_slack -min]] ps tns [format %.1f [total_negative_slack -min]] ps"
