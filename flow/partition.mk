@@ -1,0 +1,111 @@
+REPO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(REPO_ROOT)/tools/tools.mk
+
+PARTITION_BUILD := $(REPO_ROOT)/build/rsi_partition
+PARTITION_THREADS ?= 4
+PARTITION_UNITS = pkg partition refill_fifo prefetch write_queue read_port sram_bank aligner mbist \
+  partition_config ring_node config_transfer sync clock_gate
+PARTITION_RTL = $(foreach unit,$(PARTITION_UNITS),$(REPO_ROOT)/rtl/rsi_$(unit).sv)
+PARTITION_SDC ?= $(REPO_ROOT)/constraints/rsi_partition/flow.sdc
+PARTITION_SDC_SOURCES = $(PARTITION_SDC) $(REPO_ROOT)/constraints/rsi_partition/common.sdc
+PARTITION_CONFIG = $(REPO_ROOT)/flow/rsi_partition/config.mk
+PARTITION_RESULTS = $(PARTITION_BUILD)/flow/results/asap7/rsi_partition/base
+
+# the platform's own list, and every flop without a scan twin
+PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# the netlist comes from synthesis, so the stock flow must never remake it
+PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PARTITION_CONFIG) WORK_HOME=$(PARTITION_BUILD)/flow \
+  REPO_ROOT=$(REPO_ROOT) PARTITION_BUILD=$(PARTITION_BUILD) PARTITION_SDC=$(PARTITION_SDC) \
+  NUM_CORES=$(PARTITION_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(PARTITION_DONT_USE)" \
+  -o $(PARTITION_RESULTS)/1_2_yosys.v -o $(PARTITION_RESULTS)/1_2_yosys.sdc
+
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-grt partition-route \
+  partition-checks partition-eqcheck partition-ir partition-image check-floorplan ci-partition
+
+# synthesis
+partition-synth: $(PARTITION_BUILD)/synth.v
+
+$(PARTITION_BUILD)/synth.v: $(PARTITION_RTL) $(PARTITION_SDC_SOURCES) $(REPO_ROOT)/tools/synth.tcl
+	mkdir -p $(PARTITION_BUILD)
+	$(call synthesize,rsi_partition,$(PARTITION_BUILD),$(PARTITION_SDC),$(PARTITION_THREADS),$(PARTITION_RTL))
+
+# layout: the hooks that the stock rules do not track restart the flow from their stage
+$(PARTITION_RESULTS)/1_synth.odb: $(PARTITION_BUILD)/synth.v $(PARTITION_SDC_SOURCES) $(PARTITION_CONFIG) \
+    $(REPO_ROOT)/scripts/partition_timing.tcl
+	mkdir -p $(PARTITION_RESULTS)
+	cp $(PARTITION_BUILD)/synth.v $(PARTITION_RESULTS)/1_2_yosys.v
+	echo "source $(PARTITION_SDC)" > $(PARTITION_RESULTS)/1_2_yosys.sdc
+	$(PARTITION_FLOW) do-1_synth
+
+$(PARTITION_RESULTS)/hooks.floorplan: $(REPO_ROOT)/scripts/scan_swap.tcl
+	rm -f $(PARTITION_RESULTS)/2_1_floorplan.odb
+	touch $@
+
+$(PARTITION_RESULTS)/hooks.place: $(REPO_ROOT)/scripts/scan_stitch.tcl
+	rm -f $(PARTITION_RESULTS)/3_1_place_gp_skip_io.odb
+	touch $@
+
+$(PARTITION_RESULTS)/hooks.cts: $(REPO_ROOT)/scripts/partition_pre_cts.tcl $(REPO_ROOT)/scripts/partition_post_cts.tcl
+	rm -f $(PARTITION_RESULTS)/4_1_cts.odb
+	touch $@
+
+partition-floorplan: $(PARTITION_RESULTS)/1_synth.odb $(PARTITION_RESULTS)/hooks.floorplan
+	$(PARTITION_FLOW) floorplan
+
+partition-place: partition-floorplan $(PARTITION_RESULTS)/hooks.place
+	$(PARTITION_FLOW) place
+
+partition-cts: partition-place $(PARTITION_RESULTS)/hooks.cts
+	$(PARTITION_FLOW) cts
+
+partition-grt: partition-cts
+	$(PARTITION_FLOW) grt
+
+partition-route: partition-grt
+	$(PARTITION_FLOW) route
+
+# placed view, held to the flow's own checks
+$(PARTITION_BUILD)/placed.def: partition-place
+	cd $(PARTITION_BUILD) && PARTITION_RESULTS=$(PARTITION_RESULTS) PARTITION_BUILD=$(PARTITION_BUILD) \
+	  $(call layout_script,$(REPO_ROOT)/scripts/partition_export.tcl,$(PARTITION_BUILD)/export.log)
+
+partition-checks: $(PARTITION_BUILD)/placed.def
+	cd $(PARTITION_BUILD) && PARTITION_RESULTS=$(PARTITION_RESULTS) PARTITION_SDC=$(PARTITION_SDC) \
+	  $(call layout_script,$(REPO_ROOT)/scripts/partition_checks.tcl,$(PARTITION_BUILD)/checks.log)
+	grep '^check' $(PARTITION_BUILD)/checks.log
+
+check-floorplan: $(PARTITION_BUILD)/placed.def
+	python3 $(REPO_ROOT)/scripts/check_floorplan.py --def $(PARTITION_BUILD)/placed.def \
+	  --config $(PARTITION_CONFIG) --chains $(PARTITION_BUILD)/scan_chains.txt
+
+# equivalence of the placed netlist (scan held off) with the RTL; the checker reads a copy of
+# each library, uncompressed, below its working folder
+PARTITION_EQUIVALENCE = $(PARTITION_BUILD)/eqcheck
+PARTITION_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+partition-eqcheck: $(PARTITION_BUILD)/placed.def
+	rm -rf $(PARTITION_EQUIVALENCE) && mkdir -p $(PARTITION_EQUIVALENCE)/in/lib
+	for library in $(PARTITION_LIBERTY); do \
+	  zcat -f $$library > $(PARTITION_EQUIVALENCE)/in/lib/$$(basename $$library .gz); done
+	$(call equivalence_reference,rsi_partition,$(PARTITION_EQUIVALENCE)/in/reference.v,$(PARTITION_LIBERTY),$(PARTITION_RTL),scan_out)
+	cp $(PARTITION_BUILD)/placed_without_scan_out.v $(PARTITION_EQUIVALENCE)/in/placed.v
+	cp -r $(PARTITION_BUILD)/stages $(PARTITION_EQUIVALENCE)/in/stages
+	$(call equivalence_check,$(PARTITION_EQUIVALENCE),$(REPO_ROOT)/tools/eqcheck/rsi_partition.yaml)
+
+# static drop at the peak load, after global routing
+partition-ir: partition-grt
+	cd $(PARTITION_BUILD) && PARTITION_RESULTS=$(PARTITION_RESULTS) PARTITION_STAGE=5_1_grt \
+	  PARTITION_SDC=$(PARTITION_SDC) PARTITION_BUILD=$(PARTITION_BUILD) \
+	  $(call layout_script,$(REPO_ROOT)/scripts/partition_ir.tcl,$(PARTITION_BUILD)/ir.log)
+
+# picture of the placed partition for the documents
+partition-image: $(PARTITION_BUILD)/placed.def
+	cd $(PARTITION_BUILD) && QT_QPA_PLATFORM=offscreen PARTITION_BUILD=$(PARTITION_BUILD) \
+	  PARTITION_IMAGE=$(REPO_ROOT)/doc/images/rsi_partition_placed.png \
+	  openroad -exit -no_init $(REPO_ROOT)/scripts/partition_image.tcl > image.log 2>&1
+
+ci-partition: partition-checks check-floorplan partition-eqcheck
