@@ -1,0 +1,218 @@
+Verification plan
+=================
+
+The block is verified against *Interface* at three levels. A self-checking
+testbench of the whole cluster, written from the specification alone, runs
+eleven directed and random runs in the RTL and on the netlists, and checks
+every output cycle against a reference model. The sign-off command judges that
+testbench, its coverage and the mutants that it catches. The project's own
+scripts cover scan, reset and timing questions that neither of these reaches.
+The crossbar and partition protocols were model-checked before their RTL, as
+described in *Protocol models*.
+
+Testbench
+---------
+
+The testbench instantiates ``rsi_cluster`` once, with all eight partitions, and
+drives every port of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - What it does
+   * - link drivers
+     - Eight sources that keep to the source contract. Each picture streams
+       its lines at its own period, and every load or step reported on a
+       request channel starts the refill of the entering groups on the
+       picture's link, in the cycle after the transfer. Idle cycles carry
+       random data.
+   * - engines
+     - Eight request drivers: scripted loads, steps and reads, optional reads
+       in every cycle, and random values on the request pins while idle.
+   * - ring host
+     - Writes and reads registers over the ring with random stalls on
+       ``ring_out_ready``, and matches every returning packet.
+   * - TAP driver
+     - IR and DR scans, resets by TMS, and ``tck`` that can be stopped.
+   * - SRAM model
+     - Replaces ``fakeram_256x64``. It writes plainly, logs every write with
+       its time for the bank checker, and can hold one bit of one macro stuck.
+   * - monitors
+     - North acceptances feed the model. Every segment is checked six cycles
+       after its read, with its data, row, clamp and empty flags, and every
+       output of an idle engine must be 0. Every SRAM write must hold a word
+       of the window. No ready may be high while ``rst_n`` is low. Ready-low
+       cycles and bank writes are counted against the beats written.
+
+The reference model (``rsi_model``) follows *Interface*. The top model keeps
+the map, the watermark table, the owners of the tags and ``STATUS``, and
+computes each beat's target mask and watermark. The partition model keeps the
+window, the counts, the local watermark and ``ERRORS``. Where the
+specification leaves an outcome free (a beat written less than five cycles
+before a read, the order between links, a configuration change in flight), the
+model keeps a lower and an upper bound, and a read passes if its row lies
+between them. Reads issued at quiet points, after all traffic has drained,
+must match exactly. Every run ends with such a sweep and with a check of
+``ERRORS`` and ``STATUS`` over the ring.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Run
+     - Cases
+     - Figures
+   * - ``workload``
+     - All eight links stream while every core loads a window, steps ten
+       times and reads in every cycle. The activity of this run gives power.
+     - ``lost_cycles_per_step``
+   * - ``latency``
+     - One beat to one partition and to seven at once, each written exactly
+       six cycles after its north transfer. Refill bursts against a read in
+       every cycle, with ready low exactly once per written beat. Reads at
+       rest.
+     - ``write_latency_cycles``, ``read_latency_cycles``
+   * - ``core_reset``
+     - A sticky ``STATUS`` bit. A core reset in mid-traffic with a load, a
+       beat and reads waiting at the pins, which must be taken in the first
+       cycle after the reset ends. ``RANGE`` and the map kept through it.
+     - 
+   * - ``ring_reset``
+     - A ring reset with one packet in flight and one waiting for the first
+       ready. Defaults read back. Beats dropped at the top until the map is
+       written again.
+     - 
+   * - ``tap_reset``
+     - ``trst_n`` with ``tck`` stopped, in mid-scan, and reset by five TMS
+       edges, each followed by IDCODE. No BIST starts, and traffic is not
+       disturbed.
+     - 
+   * - ``tap``
+     - IDCODE from the first edge after ``trst_n``, BYPASS, six unlisted
+       codes that select BYPASS, and the BIST registers at rest.
+     - 
+   * - ``bist``
+     - BIST in mid-traffic on all 64 macros, reads clamped until the windows
+       are loaded again, ``trst_n`` during a run, one stuck bit in one macro
+       reported in exactly its bit, and a core reset during a run.
+     - 
+   * - ``config``
+     - Register reset values and widths, unknown addresses, read-only
+       registers and absent nodes. ``RANGE`` and the map changed under
+       traffic, a load of another picture while beats of the old one arrive,
+       a tag reused after ``WM_RESET``, and the three source errors.
+     - 
+   * - ``window``
+     - A finished picture whose groups wrap past 255, read at every *x*.
+       ``RANGE`` of 30, 0 and 127. Nine steps, up to groups that the picture
+       does not have. The reserved command. A window below the watermark, one
+       ahead of the stream, and one never loaded.
+     - 
+   * - ``multicast``
+     - One link feeding all eight partitions through loads and steps, and
+       three links feeding one partition, whose order is free.
+     - 
+   * - ``refill``
+     - The first refill beat in the cycle after a load's and a step's
+       transfer. Lines completing during a refill with ``ERRORS`` predicted
+       exactly. Duplicates and beats outside the window, which must take no
+       bank cycle. A real skip and a gap in one group.
+     - 
+
+Each run prints ``BENCH PASS`` as its last line only if no check failed, and
+a watchdog ends a run that hangs. ``tests/run_bench.sh`` builds the testbench
+with the simulator and runs all eleven. Which review finding each run covers
+is listed in *Design review*.
+
+Sign-off checks of function
+---------------------------
+
+The sign-off command runs the same testbench. Its function checks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What must hold
+   * - design, bench
+     - The design description is complete, and every run passes in the RTL.
+   * - gatesim
+     - Every run passes on the synthesized and on the final netlist, from
+       three random start states and from all ones.
+   * - coverage
+     - All runs together reach 90% of the RTL's lines and branches.
+   * - mutants
+     - The runs catch 26 of 30 mutants drawn over all modules and 14 of 20
+       in control logic.
+
+CI runs the design and bench checks, with mutants, on every landing. Coverage
+joins at RTL freeze. Equivalence of the netlists with the RTL is proved
+separately, and the clock-domain crossings are checked structurally by the
+sign-off command.
+
+Own checks
+----------
+
+These scripts live in ``signoff/checks`` and are run by its make file. Each has
+a bad input in ``tests/cases`` on which it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Bad input
+   * - reset, four-state
+     - Simulates the RTL, and the final netlists with the kit's cell models,
+       from unknown state with all three clocks running at unrelated phases.
+       The readies must be known from the first cycle, the other control
+       outputs once the resets have passed their synchronizers, and ``tdo``
+       from the first falling edge of ``tck``.
+     - link entries kept through reset
+   * - scan shift
+     - Shifts a pattern through every chain of the final netlists, the four
+       chains of the partition and the 32 of the top, and compares each
+       chain's length and inversion with its chain list.
+     - a skipped flip-flop and a crossed output
+   * - flat timing
+     - Times the top with all eight partitions flat, with both levels'
+       netlists and parasitics, in every mode at SS and FF.
+     - a 40 ps clock across two partitions
+   * - targets
+     - SLVT share at each level, chain balance (one flip-flop in the
+       partition, 2% at the top), partition aspect ratio, channels and
+       utilization, and the split of the IR-drop limit.
+     - a placed case that misses each target
+   * - BIST on netlists
+     - Runs the testbench's ``bist`` run on the final netlists: all 64
+       macros pass, and the injected stuck bit is reported.
+     - an inverted BIST compare
+
+Not covered
+-----------
+
+* The SRAM model is the testbench's own, and the macro's timing rests on one
+  typical view. Setup and hold at the bank pins at SS and FF are estimates.
+* March C- with all-zero and all-one words does not target coupling between
+  bits of one word or data retention.
+* There is no ATPG. Scan is checked by shift simulation only, so no fault
+  coverage is measured, and the gain of the SRAM test-mode wrapper is not
+  counted. Capture mode is timed but not simulated.
+* Gate-level runs have no delays. Crossings are simulated at one fixed phase
+  of the three clocks in each run, and metastability is not modelled.
+* Only ``REFILL_DEPTH`` = 8 is simulated, because the testbench does not
+  override parameters. The depths of 4 and 16 that the plan allows are not.
+* Source errors other than the three in ``STATUS`` (a refill before its
+  command was reported, a tag reused without ``WM_RESET``) are not
+  reported by the block, and the testbench only keeps to the contract there.
+* Whether a beat whose line lies past the window's last line counts as a
+  skip is not settled by the specification. The testbench accepts either.
+* No run reaches the saturation of ``ERRORS`` at 255.
+* ``tdo`` is unknown after power-up until the first falling edge of ``tck``,
+  and the four-state check accepts that.
+* Power uses the activity of the ``workload`` run, which approaches the peak
+  load but does not hold every core refilling in every cycle.
