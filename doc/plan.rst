@@ -523,7 +523,7 @@ Power
 The partition routes its signals up to M6 and has its grid pins on M6. The top
 routes to M7, carries the bump mesh on M8 and M9, and stacks M7 straps down to
 the partitions' M6 grid. The bumps are on a 50 um pitch, VDD and VSS
-alternating, which puts about three rows of 29 bump sites on the die.
+alternating, which puts four rows of about 29 bump sites on the die.
 
 The requirement allows 3% of IR drop on each rail at 1.25 times the peak load,
 the load with all cores refilling and reading at once. Static drop scales with
