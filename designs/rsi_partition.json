@@ -18,12 +18,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": true}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "rsi_tb",
@@ -39,17 +55,33 @@
       "rtl/rsi_cluster.sv",
       "tb/rsi_tb_pkg.sv",
       "tb/rsi_model.sv",
+      "tb/rsi_source_pkg.sv",
+      "tb/fakeram_256x64.sv",
+      "tb/rsi_ring_host.sv",
+      "tb/rsi_tap_driver.sv",
       "tb/rsi_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rsi_model.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rsi_partition/config.mk", "sdc": ["constraints/rsi_partition/flow.sdc"]},
+  "flow": {
+    "config": "flow/rsi_partition/config.mk",
+    "sdc": [
+      "constraints/rsi_partition/flow.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

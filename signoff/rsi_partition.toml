@@ -38,7 +38,7 @@ input_ns = [0.0, 0.25]
 [[timing.port]]
 name = ["rf_*", "bist_*"]
 input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.35]
+output_ns = [0.0, 0.40]
 load_ff = 10
 
 [[timing.port]]

@@ -31,7 +31,7 @@ set refill [get_ports {rf_valid rf_data rf_picture rf_line rf_group rf_watermark
 set_input_delay {*}$core -max 400 $refill
 set_input_delay {*}$core -min 0 $refill
 set returns [get_ports {rf_credit bist_done bist_fail}]
-set_output_delay {*}$core -max 350 $returns
+set_output_delay {*}$core -max 400 $returns
 set_output_delay {*}$core -min 0 $returns
 
 # south: engine requests and segments through the top's port buffers
