@@ -46,6 +46,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PARTITION_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 
 # clock tree; margins are in ps, the unit of the libraries
 export SKIP_CTS_REPAIR_TIMING = 1
