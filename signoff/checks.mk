@@ -1,0 +1,215 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(CHECKS_ROOT)/tools/checks.mk
+
+CHECKS_THREADS ?= 4
+CHECKS_DIR = $(CHECKS_ROOT)/signoff/checks
+CHECKS_BUILD = $(CHECKS_ROOT)/build/checks
+CHECKS_RESULTS = $(CHECKS_BUILD)/results
+CHECKS_CASES = $(CHECKS_ROOT)/tests/cases
+RUN_CHECK = python3 $(CHECKS_DIR)/run.py
+SIGNOFF_BUILD = $(CHECKS_ROOT)/build/signoff
+KIT = $(FLOW_HOME)/platforms/asap7
+
+# what the levels hand over
+PARTITION_FINAL_NETLIST ?= $(SIGNOFF_BUILD)/rsi_partition/layout/final.v
+TOP_FINAL_NETLIST ?= $(SIGNOFF_BUILD)/rsi_cluster/layout/final.v
+PARTITION_SYNTH_NETLIST ?= $(CHECKS_ROOT)/build/rsi_partition/synth.v
+TOP_SYNTH_NETLIST ?= $(CHECKS_ROOT)/build/rsi_cluster/synth.v
+PARTITION_CHAINS ?= $(CHECKS_ROOT)/build/rsi_partition/scan_chains.txt
+TOP_CHAINS ?= $(CHECKS_ROOT)/build/rsi_cluster/scan_chains.txt
+PARTITION_REPORT ?= $(SIGNOFF_BUILD)/rsi_partition/report.json
+TOP_REPORT ?= $(SIGNOFF_BUILD)/rsi_cluster/report.json
+PARTITION_DEF ?= $(SIGNOFF_BUILD)/rsi_partition/layout/final.def
+TOP_DEF ?= $(SIGNOFF_BUILD)/rsi_cluster/layout/final.def
+
+CHECKS = reset-x reset-x-netlist scan-partition scan-cluster flat-timing targets bist
+BAD_CASES = bad-reset-x bad-scan bad-flat-timing bad-targets bad-bist
+
+.PHONY: checks checks-bad $(addprefix check-,$(CHECKS) bist-synth) $(addprefix check-,$(BAD_CASES))
+
+checks:
+	-$(MAKE) --no-print-directory -k -f $(CHECKS_ROOT)/signoff/checks.mk $(addprefix check-,$(CHECKS))
+	python3 $(CHECKS_DIR)/summary.py $(CHECKS_RESULTS) $(CHECKS)
+
+# each check on its bad input in tests/cases, where it must fail by its own verdict
+checks-bad:
+	-$(MAKE) --no-print-directory -k -f $(CHECKS_ROOT)/signoff/checks.mk $(addprefix check-,$(BAD_CASES))
+	python3 $(CHECKS_DIR)/summary.py $(CHECKS_RESULTS) $(BAD_CASES)
+
+# cell models: every threshold flavour from the kit's one, and 10 ps on every register and latch output, so
+# that a zero-delay clock tree settles before any register output moves
+CELL_MODELS = $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+CELL_COPIES = $(CHECKS_BUILD)/cells
+
+$(CELL_COPIES)/models.f: $(CELL_MODELS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for model in $(CELL_MODELS); do \
+	  for flavour in R L SL; do \
+	    sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g' -e 's/^\(\s*\)buf (\(Q\|QN\), /\1buf #0.01 (\2, /' \
+	      $$model > $(@D)/$$(basename $$model .v)_$$flavour.v; \
+	  done; \
+	done
+	ls $(@D)/*.v > $@
+
+# RTL in the order of the design description
+RTL_FILES = $(addprefix $(CHECKS_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECKS_ROOT)/design.json 2>/dev/null))
+
+# four-state reset: no control output unknown after reset
+RESET_X_RTL = $(RTL_FILES) $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RESET_X_BENCH = $(CHECKS_ROOT)/tb/rsi_tb_pkg.sv $(CHECKS_ROOT)/tb/fakeram_256x64.sv $(CHECKS_DIR)/reset_x_tb.sv
+RESET_X_NETLIST ?= $(TOP_FINAL_NETLIST) $(PARTITION_FINAL_NETLIST)
+
+check-reset-x:
+	rm -rf $(CHECKS_BUILD)/reset-x $(CHECKS_RESULTS)/reset-x.txt
+	mkdir -p $(CHECKS_BUILD)/reset-x
+	printf '%s\n' $(RESET_X_RTL) $(RESET_X_BENCH) > $(CHECKS_BUILD)/reset-x/files.f
+	$(RUN_CHECK) --results $(CHECKS_RESULTS)/reset-x.txt --log $(CHECKS_BUILD)/reset-x/sim.log \
+	  --folder $(CHECKS_BUILD)/reset-x --inputs $(CHECKS_ROOT)/design.json --expect reset_x_rtl \
+	  --command '$(call check_simulation,reset_x_tb,files.f,+check=reset_x_rtl)'
+
+check-reset-x-netlist: $(CELL_COPIES)/models.f
+	rm -rf $(CHECKS_BUILD)/reset-x-netlist $(CHECKS_RESULTS)/reset-x-netlist.txt
+	mkdir -p $(CHECKS_BUILD)/reset-x-netlist
+	printf '%s\n' $(CHECKS_ROOT)/rtl/rsi_pkg.sv $(RESET_X_NETLIST) $(RESET_X_BENCH) > $(CHECKS_BUILD)/reset-x-netlist/files.f
+	$(RUN_CHECK) --results $(CHECKS_RESULTS)/reset-x-netlist.txt --log $(CHECKS_BUILD)/reset-x-netlist/sim.log \
+	  --folder $(CHECKS_BUILD)/reset-x-netlist --inputs $(RESET_X_NETLIST) --expect reset_x_netlist \
+	  --command '$(call check_netlist_simulation,reset_x_tb,$(CELL_COPIES)/models.f files.f,+check=reset_x_netlist)'
+
+check-bad-reset-x:
+	rm -rf $(CHECKS_BUILD)/bad-reset-x $(CHECKS_RESULTS)/bad-reset-x.txt
+	mkdir -p $(CHECKS_BUILD)/bad-reset-x
+	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_BUILD)/bad-reset-x/
+	cd $(CHECKS_BUILD)/bad-reset-x && patch -p1 < $(CHECKS_CASES)/reset_x/unreset_link_entry.patch
+	printf '%s\n' $(subst $(CHECKS_ROOT)/rtl/,$(CHECKS_BUILD)/bad-reset-x/rtl/,$(RESET_X_RTL)) $(RESET_X_BENCH) \
+	  > $(CHECKS_BUILD)/bad-reset-x/files.f
+	$(RUN_CHECK) --bad "link entries kept through reset (unreset_link_entry.patch)" \
+	  --results $(CHECKS_RESULTS)/bad-reset-x.txt --log $(CHECKS_BUILD)/bad-reset-x/sim.log \
+	  --folder $(CHECKS_BUILD)/bad-reset-x --expect reset_x_rtl \
+	  --command '$(call check_simulation,reset_x_tb,files.f,+check=reset_x_rtl)'
+
+# scan shift through every chain, against its chain list
+# $(call scan_shift,NAME,TOP,NETLISTS,CHAIN_LIST_OPTIONS,RUN_OPTIONS)
+scan_shift = rm -rf $(CHECKS_BUILD)/$(1) $(CHECKS_RESULTS)/$(1).txt && mkdir -p $(CHECKS_BUILD)/$(1) && \
+  printf '%s\n' $(CHECKS_ROOT)/tb/rsi_tb_pkg.sv $(CHECKS_ROOT)/tb/fakeram_256x64.sv $(3) $(CHECKS_DIR)/scan_shift_tb.sv \
+    > $(CHECKS_BUILD)/$(1)/files.f && \
+  $(RUN_CHECK) --results $(CHECKS_RESULTS)/$(1).txt --log $(CHECKS_BUILD)/$(1)/sim.log --folder $(CHECKS_BUILD)/$(1) \
+    --inputs $(3) --name scan_$(2) --own-verdicts $(5) \
+    --command 'python3 $(CHECKS_DIR)/scan_shift.py prepare $(4) --top $(2) --output defines.f \
+      && $(call check_netlist_simulation,scan_shift_tb,$(CELL_COPIES)/models.f files.f defines.f); \
+      python3 $(CHECKS_DIR)/scan_shift.py judge $(4) --top $(2) --netlist $(3) --trace scan_trace.txt --level $(2)'
+
+SCAN_PARTITION_NETLIST ?= $(PARTITION_FINAL_NETLIST)
+SCAN_TOP_NETLISTS ?= $(TOP_FINAL_NETLIST) $(PARTITION_FINAL_NETLIST)
+
+check-scan-partition: $(CELL_COPIES)/models.f
+	$(call scan_shift,scan-partition,rsi_partition,$(SCAN_PARTITION_NETLIST),--chains $(PARTITION_CHAINS))
+
+check-scan-cluster: $(CELL_COPIES)/models.f
+	$(call scan_shift,scan-cluster,rsi_cluster,$(SCAN_TOP_NETLISTS),--chains $(TOP_CHAINS) --partition-chains $(PARTITION_CHAINS))
+
+check-bad-scan: $(CELL_COPIES)/models.f
+	$(call scan_shift,bad-scan,broken_chains,$(CHECKS_CASES)/scan_shift/broken_chains.v,\
+	  --chains $(CHECKS_CASES)/scan_shift/broken_chains.txt,--bad "a skipped flop and a crossed output (broken_chains.v)")
+
+# flat timing across the hierarchy, every mode at both corners
+# a clock gate held open passes no rising edge in the timer while its falling arc has a condition, so the
+# copies drop that condition
+LIBERTY_COPIES = $(CHECKS_BUILD)/liberty
+
+$(LIBERTY_COPIES)/%.lib: $(KIT)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+# $(call flat_liberty,CORNER)
+flat_liberty = $(foreach vt,RVT LVT SLVT,\
+  $(KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIBERTY_COPIES)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(KIT)/lib/NLDM/fakeram_256x64.lib
+
+FLAT_MODES ?= func capture shift bist tap
+FLAT_CORNERS ?= SS FF
+FLAT_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
+FLAT_PARTITION_NETLIST ?= $(PARTITION_FINAL_NETLIST)
+FLAT_PARTITIONS ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
+FLAT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram_256x64.lef
+
+# $(call flat_session,MODE,CORNER,TOP_NETLIST,PARTITION_NETLIST,TOP_SPEF,PARTITION_SPEF,PARTITIONS,SDC)
+flat_session = FLAT_MODE=$(strip $(1)) FLAT_CORNER=$(strip $(2)) FLAT_LIBERTY="$(strip $(call flat_liberty,$(strip $(2))))" \
+  FLAT_LEFS="$(strip $(FLAT_LEFS))" FLAT_TOP_NETLIST=$(strip $(3)) FLAT_PARTITION_NETLIST=$(strip $(4)) \
+  FLAT_TOP_SPEF=$(strip $(5)) FLAT_PARTITION_SPEF=$(strip $(6)) FLAT_PARTITIONS="$(strip $(7))" FLAT_SDC=$(strip $(8)) \
+  $(call check_timing,$(CHECKS_DIR)/flat_timing.tcl);
+
+check-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(foreach vt,RVT LVT SLVT,\
+    $(LIBERTY_COPIES)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+	rm -rf $(CHECKS_BUILD)/flat-timing $(CHECKS_RESULTS)/flat-timing.txt
+	$(RUN_CHECK) --results $(CHECKS_RESULTS)/flat-timing.txt --log $(CHECKS_BUILD)/flat-timing/timing.log \
+	  --folder $(CHECKS_ROOT) --own-verdicts \
+	  --expect $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat_$(mode)_$(corner))) \
+	  --command '$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,$(mode),$(corner),\
+	    $(FLAT_TOP_NETLIST),$(FLAT_PARTITION_NETLIST),$(SIGNOFF_BUILD)/rsi_cluster/parasitics/$(corner).spef,\
+	    $(SIGNOFF_BUILD)/rsi_partition/parasitics/$(corner).spef,$(FLAT_PARTITIONS),\
+	    $(CHECKS_ROOT)/constraints/rsi_cluster/$(mode).sdc)))'
+
+check-bad-flat-timing: $(foreach vt,RVT LVT SLVT,$(LIBERTY_COPIES)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+	rm -rf $(CHECKS_BUILD)/bad-flat-timing $(CHECKS_RESULTS)/bad-flat-timing.txt
+	$(RUN_CHECK) --bad "a 40 ps clock across two partitions (tests/cases/flat_timing)" \
+	  --results $(CHECKS_RESULTS)/bad-flat-timing.txt --log $(CHECKS_BUILD)/bad-flat-timing/timing.log \
+	  --folder $(CHECKS_ROOT) --own-verdicts --expect flat_func_SS \
+	  --command '$(call flat_session,func,SS,$(CHECKS_CASES)/flat_timing/top.v,$(CHECKS_CASES)/flat_timing/partition.v,\
+	    $(CHECKS_CASES)/flat_timing/top.spef,$(CHECKS_CASES)/flat_timing/partition.spef,u_part0 u_part1,\
+	    $(CHECKS_CASES)/flat_timing/top.sdc)'
+
+# targets that the sign-off command does not measure
+TARGET_CHECKS = slvt_rsi_partition slvt_rsi_cluster scan_balance_rsi_partition scan_balance_rsi_cluster \
+  partition_aspect partition_channels partition_utilization ir_drop_shared
+
+# $(call targets,NAME,PARTITION_REPORT,TOP_REPORT,PARTITION_DEF,TOP_DEF,PARTITION_CHAINS,TOP_CHAINS,RUN_OPTIONS)
+targets = rm -rf $(CHECKS_BUILD)/$(1) $(CHECKS_RESULTS)/$(1).txt && \
+  $(RUN_CHECK) --results $(CHECKS_RESULTS)/$(1).txt --log $(CHECKS_BUILD)/$(1)/targets.log --own-verdicts \
+    --expect $(TARGET_CHECKS) $(8) \
+    --command 'python3 $(CHECKS_DIR)/targets.py --partition-report $(2) --top-report $(3) --partition-def $(4) \
+      --top-def $(5) --partition-chains $(6) --top-chains $(7)'
+
+check-targets:
+	$(call targets,targets,$(PARTITION_REPORT),$(TOP_REPORT),$(PARTITION_DEF),$(TOP_DEF),$(PARTITION_CHAINS),$(TOP_CHAINS))
+
+check-bad-targets:
+	$(call targets,bad-targets,$(CHECKS_CASES)/targets/partition_report.json,$(CHECKS_CASES)/targets/top_report.json,\
+	  $(CHECKS_CASES)/targets/partition.def,$(CHECKS_CASES)/targets/top.def,$(CHECKS_CASES)/targets/partition_chains.txt,\
+	  $(CHECKS_CASES)/targets/top_chains.txt,--bad "the target cases in tests/cases/targets")
+
+# memory BIST of the cluster testbench on netlists: its run passes all 64 macros, then catches a stuck bit
+# that it injects into one of them
+BIST_BENCH_LIST = $(CHECKS_ROOT)/tb/rsi_tb.f
+BIST_BENCH_FILES = $(addprefix $(CHECKS_ROOT)/,$(shell cat $(BIST_BENCH_LIST) 2>/dev/null))
+BIST_BENCH_TOP ?= rsi_tb
+BIST_TEST ?= +test=bist
+
+# $(call bist,RESULT,CHECK,DESIGN_FILES,RUN_OPTIONS)
+bist = rm -rf $(CHECKS_BUILD)/$(1) $(CHECKS_RESULTS)/$(1).txt && mkdir -p $(CHECKS_BUILD)/$(1) && \
+  printf '%s\n' $(CHECKS_ROOT)/rtl/rsi_pkg.sv $(3) $(BIST_BENCH_FILES) > $(CHECKS_BUILD)/$(1)/files.f && \
+  $(RUN_CHECK) --results $(CHECKS_RESULTS)/$(1).txt --log $(CHECKS_BUILD)/$(1)/sim.log \
+    --folder $(CHECKS_BUILD)/$(1) --inputs $(3) $(BIST_BENCH_LIST) $(BIST_BENCH_FILES) --judge-exit $(2) \
+    --figure 'BENCH (PASS|FAIL)' $(4) \
+    --command '$(call check_netlist_simulation,$(BIST_BENCH_TOP),$(CELL_COPIES)/models.f files.f,$(BIST_TEST))'
+
+check-bist: $(CELL_COPIES)/models.f
+	$(call bist,bist,bist_final,$(TOP_FINAL_NETLIST) $(PARTITION_FINAL_NETLIST))
+
+check-bist-synth: $(CELL_COPIES)/models.f
+	$(call bist,bist-synth,bist_synth,$(TOP_SYNTH_NETLIST) $(PARTITION_SYNTH_NETLIST))
+
+# the bad input is the RTL with an inverted BIST compare
+check-bad-bist: $(CELL_COPIES)/models.f
+	rm -rf $(CHECKS_BUILD)/bad-bist-rtl
+	mkdir -p $(CHECKS_BUILD)/bad-bist-rtl
+	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_BUILD)/bad-bist-rtl/
+	cd $(CHECKS_BUILD)/bad-bist-rtl && patch -p1 < $(CHECKS_CASES)/bist/inverted_compare.patch
+	$(call bist,bad-bist,bist_rtl,$(subst $(CHECKS_ROOT)/rtl/,$(CHECKS_BUILD)/bad-bist-rtl/rtl/,$(filter-out \
+	  %/rsi_pkg.sv,$(RTL_FILES))),--bad "an inverted BIST compare (inverted_compare.patch)" --caught-by 'BIST fail bits')
