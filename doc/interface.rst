@@ -69,6 +69,11 @@ seen by the logic two to four cycles of its clock later, and every ready of its
 domain is forced low from the pin's assertion on, without waiting for the
 synchronizer.
 
+Each reset must be held low for at least 16 cycles of its own clock
+(``trst_n``: any width), with that clock running, so that it reaches every
+register through its synchronizer and pipeline stages. A reset that is released
+earlier leaves the logic in an unknown state.
+
 The *end of a core reset* is the first cycle after ``rst_n`` has risen in which
 the core-domain copies of the configuration have been loaded again from the
 ring domain (see Configuration transfer). That takes about three ``ring_clk``
