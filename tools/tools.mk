@@ -16,6 +16,6 @@ layout_script = $(LAYOUT_EXE) -exit -no_init $(1) > $(2) 2>&1 || { tail -20 $(2)
 equivalence_reference = $(SYNTHESIS_EXE) ref --top $(1) $(addprefix --lib ,$(3)) -o $(2) \
   --findings $(2).findings $(addprefix --remove-port ,$(5)) $(4)
 
-# $(call equivalence_check,FOLDER,JOB): the checker refuses paths through links, so it runs in the real folder
-equivalence_check = cd "$$(realpath $(1))" && $(EQUIVALENCE_EXE) --config $(2) > eqcheck.log 2>&1; \
-  status=$$?; tail -5 eqcheck.log; test $$status -eq 0
+# $(call equivalence_check,FOLDER,LEVEL): the checker refuses paths through links, so it runs in the real folder
+equivalence_check = cd "$$(realpath $(1))" && $(EQUIVALENCE_EXE) --config $(TOOLS_DIR)/eqcheck/$(2).yaml \
+  > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; test $$status -eq 0
