@@ -22,7 +22,7 @@ PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(PARTITION_RESULTS)/1_2_yosys.v -o $(PARTITION_RESULTS)/1_2_yosys.sdc
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-grt partition-route \
-  partition-checks partition-eqcheck partition-ir partition-image check-floorplan ci-partition
+  partition-checks partition-equivalence partition-ir partition-image check-floorplan ci-partition
 
 # synthesis
 partition-synth: $(PARTITION_BUILD)/synth.v
@@ -82,19 +82,19 @@ check-floorplan: $(PARTITION_BUILD)/placed.def
 
 # equivalence of the placed netlist (scan held off) with the RTL; the checker reads a copy of
 # each library, uncompressed, below its working folder
-PARTITION_EQUIVALENCE = $(PARTITION_BUILD)/eqcheck
+PARTITION_EQUIVALENCE = $(PARTITION_BUILD)/equivalence
 PARTITION_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-partition-eqcheck: $(PARTITION_BUILD)/placed.def
+partition-equivalence: $(PARTITION_BUILD)/placed.def
 	rm -rf $(PARTITION_EQUIVALENCE) && mkdir -p $(PARTITION_EQUIVALENCE)/in/lib
 	for library in $(PARTITION_LIBERTY); do \
 	  zcat -f $$library > $(PARTITION_EQUIVALENCE)/in/lib/$$(basename $$library .gz); done
 	$(call equivalence_reference,rsi_partition,$(PARTITION_EQUIVALENCE)/in/reference.v,$(PARTITION_LIBERTY),$(PARTITION_RTL),scan_out)
 	cp $(PARTITION_BUILD)/placed_without_scan_out.v $(PARTITION_EQUIVALENCE)/in/placed.v
 	cp -r $(PARTITION_BUILD)/stages $(PARTITION_EQUIVALENCE)/in/stages
-	$(call equivalence_check,$(PARTITION_EQUIVALENCE),$(REPO_ROOT)/tools/eqcheck/rsi_partition.yaml)
+	$(call equivalence_check,$(PARTITION_EQUIVALENCE),rsi_partition)
 
 # static drop at the peak load, after global routing
 partition-ir: partition-grt
@@ -108,4 +108,4 @@ partition-image: $(PARTITION_BUILD)/placed.def
 	  PARTITION_IMAGE=$(REPO_ROOT)/doc/images/rsi_partition_placed.png \
 	  openroad -exit -no_init $(REPO_ROOT)/scripts/partition_image.tcl > image.log 2>&1
 
-ci-partition: partition-checks check-floorplan partition-eqcheck
+ci-partition: partition-checks check-floorplan partition-equivalence

@@ -165,7 +165,7 @@ def main():
     ratio = (core_right - core_left) / (core_top - core_bottom)
     report.verdict("aspect", [] if 1.35 <= ratio <= 1.65 else [f"width over height {ratio:.2f}"], f"{ratio:.2f}:1")
 
-    # banks: one row across the middle, mirrored pairs facing a shared channel, in the planned order
+    # banks: one row across the middle, mirrored pairs facing one channel, in the planned order
     banks = sorted((c for c in design["components"] if c[1] == BANK_MASTER), key=lambda c: c[2] or 0)
     faults = []
     if len(banks) != 8:

@@ -28,7 +28,7 @@ set row_width [expr {8 * $width + 4 * $channel}]
 set x [expr {$core_left + ($core_width - $row_width) / 2}]
 set y [expr {$core_bottom + ($core_height - $height) / 2}]
 
-# each pair faces its pins (the west edge) into a shared channel: the west bank is mirrored
+# each pair faces its pins (the west edge) into one channel: the west bank is mirrored
 foreach {west east} $row_order {
   set west_inst [dict get $banks $west]
   set east_inst [dict get $banks $east]

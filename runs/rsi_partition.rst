@@ -1,0 +1,64 @@
+Partition runs
+==============
+
+Each run takes the partition from synthesis through placement, the clock tree
+and global routing with the flow of ``flow/partition.mk``, four threads. The
+figures in ``runs.csv`` are read after detailed placement and after global
+routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``wns_ps``, ``tns_ps``
+     - worst and total setup slack at the slow corner, with derates and
+       uncertainty; ideal clocks at placement, the built tree at global route
+   * - ``hold_ps``
+     - worst hold slack at the fast corner
+   * - ``overflow``
+     - gcell edges over the router's derated capacity after the first global
+       route, one track each in every run
+   * - ``drc``
+     - empty: detailed routing was not run
+   * - ``area_um2``
+     - standard cells and taps, banks excluded
+   * - ``cells``
+     - standard cells, taps excluded
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Record
+   * - r01
+     - first placement of the RTL
+     - *r01: scan ports and the ring domain*
+   * - r02
+     - ring flops inside the last chain; first clock tree and global route
+     - *r02: first run through global route*
+   * - r03
+     - RTL with the registered filter head (15,569 cells)
+     - *r09: congestion in the south band*
+   * - r04
+     - target density 0.55
+     - *r09*
+   * - r05
+     - one site of padding on each side of every cell
+     - *r09*
+   * - r06
+     - bank row raised to a 35 um south band
+     - *r09*
+   * - r07
+     - r03's settings again
+     - *r09*
+   * - r08
+     - RTL of the aligner reset fix (15,184 cells)
+     - *r09*
+   * - r09
+     - routability aimed at 0.85 of the tracks
+     - *r09*
+
+The checks' runs on bad inputs are in *Partition checks on bad inputs*, and
+the cell counts at other FIFO depths in *Refill FIFO depth and cell count*.

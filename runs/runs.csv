@@ -1,0 +1,18 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+r01,partition,placement,-3120.1,-3151.6,,,,,
+r02,partition,placement,37.5,0,8.1,,,2959,18537
+r02,partition,global route,53.1,0,20.0,5,,3330,22601
+r03,partition,placement,84.2,0,5.2,,,2976,18522
+r03,partition,global route,75.4,0,20.0,3,,3293,22034
+r04,partition,placement,59.6,0,5.1,,,2983,18567
+r04,partition,global route,77.0,0,20.0,9,,3359,22714
+r05,partition,placement,81.6,0,6.8,,,2984,18623
+r05,partition,global route,54.1,0,20.0,12,,3299,22048
+r06,partition,placement,67.5,0,5.4,,,2973,18436
+r06,partition,global route,73.6,0,20.0,7,,3326,22303
+r07,partition,placement,81.6,0,5.3,,,2976,18480
+r07,partition,global route,75.5,0,20.0,4,,3339,22335
+r08,partition,placement,94.1,0,7.3,,,2979,18121
+r08,partition,global route,77.9,0,20.0,3,,3380,22579
+r09,partition,placement,89.8,0,6.0,,,2978,18117
+r09,partition,global route,43.0,0,20.0,0,,3310,21824
