@@ -117,8 +117,9 @@ the step within it that builds the failing case.
      - Clamped addresses and the filtered write are registered one cycle
        before the banks. The clamp minima are computed ahead. The pixel shift
        goes straight into the output register.
-     - Placed timing of the partition at SS with scan, OCV and uncertainty,
-       in the runs table.
+     - Placed timing of the partition at SS with scan chains, derates and
+       uncertainty, met at placement and global route from *r02: first run
+       through global route* on (*Partition runs*).
    * - B2
      - Capture registers, BIST multiplexers and drivers (about 103 um2) did
        not fit a 6 um pin channel with 2 um row halos (about 86 um2 of
@@ -127,15 +128,16 @@ the step within it that builds the failing case.
      - The channels carry only pin escape and the macro clock. Capture
        registers sit in the south band, drivers and BIST multiplexers in the
        north band.
-     - Partition floorplan script and the congestion of its global route,
-       in the runs table. The floorplan check of CI holds the channels.
+     - Partition floorplan and the congestion of its global route,
+       *r09: congestion in the south band*. The floorplan check of CI holds
+       the channels free of rows.
    * - B3
      - The crossbar cycle with the picture lookup, round-robin grant and a
        153-bit select took about 1,080 ps at SS.
      - medium
      - The target mask is looked up in the link input stage and registered
        with the beat.
-     - Placed timing of the top at SS, in the runs table.
+     - Placed timing of the top at SS (top runs).
    * - R1
      - After a load from a finished picture every read stayed clamped. The
        local watermark moved only on end-of-row beats, and a finished picture

@@ -60,8 +60,9 @@ Clocks and resets
    * - ``tck``
      - 25 MHz at most, asynchronous to both. It may be stopped in function.
    * - ``rst_n``, ``ring_rst_n``
-     - Active low, asserted and released at any time. They are synchronized
-       inside, so the chip needs no synchronizer.
+     - Active low, asserted and released at any time, held low for at least
+       16 cycles of their own clock with that clock running. They are
+       synchronized inside, so the chip needs no synchronizer.
    * - ``trst_n``
      - Active low and asynchronous. Hold it low in function, so the TAP
        stays in Test-Logic-Reset.
