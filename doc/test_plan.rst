@@ -158,7 +158,10 @@ Own checks
 ----------
 
 These scripts live in ``signoff/checks`` and are run by its make file. Each has
-a bad input in ``tests/cases`` on which it must fail.
+a bad input in ``tests/cases`` on which it must fail. Their results are kept in
+the run records *Four-state reset*, *Scan shift through the placed netlists*,
+*Flat timing*, *Targets on the placed levels*, *BIST on the synthesized
+netlists* and *Own checks on their bad inputs*.
 
 .. list-table::
    :header-rows: 1
