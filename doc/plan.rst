@@ -175,20 +175,30 @@ as the repeater, both budgets gain it.
    * - north inputs ``row_*``
      - 450 ps
      - 520 ps to the link input register
+   * - ``row_ready``
+     - 450 ps
+     - 520 ps from its register's clock
    * - south outputs ``srch_*``
      - 400 ps
      - 570 ps from the output register's clock
+   * - south inputs ``srch_req_*``
+     - 400 ps
+     - 570 ps to the request register
    * - ring pins
      - 4 ns (40% of 10 ns)
      - 5.97 ns
-   * - TAP pins
+   * - ``tms``, ``tdi``
      - 16 ns (40% of 40 ns)
      - 23.97 ns
+   * - ``tdo``
+     - 16 ns
+     - 3.97 ns, since it is launched on the falling edge
 
 Each figure left inside is the period less the external delay and the 30 ps
 setup uncertainty. The south outputs leave the partition's output register
 through two port buffers (partition and top), which is why the partitions
-stand flush with the top's south edge.
+stand flush with the top's south edge. The partition's own budgets, derived
+from these, are in *Timing constraints*.
 
 Refills and reads share the banks. An accepted read keeps its bank cycle, and
 a refill write that meets it waits in the write queue. ``srch_req_ready`` is computed
