@@ -142,89 +142,96 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain changes clock domain or enters a partition"
 
-# bumps of 16 um on a 50 um grid, VDD and VSS alternating, fed at every M9 strap of their net under the bump
+# bumps of 16 um on a 50 um grid centred on the die, VDD and VSS alternating,
+# each fed at every M9 strap of its net under it
 [power]
 sources.VDD = [
-  ["M9", 8.08, 18.42], ["M9", 13.28, 18.42], ["M9", 106.88, 18.42], ["M9", 112.08, 18.42],
-  ["M9", 117.28, 18.42], ["M9", 205.68, 18.42], ["M9", 210.88, 18.42], ["M9", 216.08, 18.42],
-  ["M9", 304.48, 18.42], ["M9", 309.68, 18.42], ["M9", 314.88, 18.42], ["M9", 403.28, 18.42],
-  ["M9", 408.48, 18.42], ["M9", 413.68, 18.42], ["M9", 507.28, 18.42], ["M9", 512.48, 18.42],
-  ["M9", 606.08, 18.42], ["M9", 611.28, 18.42], ["M9", 616.48, 18.42], ["M9", 704.88, 18.42],
-  ["M9", 710.08, 18.42], ["M9", 715.28, 18.42], ["M9", 803.68, 18.42], ["M9", 808.88, 18.42],
-  ["M9", 814.08, 18.42], ["M9", 907.68, 18.42], ["M9", 912.88, 18.42], ["M9", 1006.48, 18.42],
-  ["M9", 1011.68, 18.42], ["M9", 1016.88, 18.42], ["M9", 1105.28, 18.42], ["M9", 1110.48, 18.42],
-  ["M9", 1115.68, 18.42], ["M9", 1204.08, 18.42], ["M9", 1209.28, 18.42], ["M9", 1214.48, 18.42],
-  ["M9", 1308.08, 18.42], ["M9", 1313.28, 18.42], ["M9", 1406.88, 18.42], ["M9", 1412.08, 18.42],
-  ["M9", 1417.28, 18.42], ["M9", 54.88, 68.42], ["M9", 60.08, 68.42], ["M9", 65.28, 68.42],
-  ["M9", 153.68, 68.42], ["M9", 158.88, 68.42], ["M9", 164.08, 68.42], ["M9", 257.68, 68.42],
-  ["M9", 262.88, 68.42], ["M9", 356.48, 68.42], ["M9", 361.68, 68.42], ["M9", 366.88, 68.42],
-  ["M9", 455.28, 68.42], ["M9", 460.48, 68.42], ["M9", 465.68, 68.42], ["M9", 554.08, 68.42],
-  ["M9", 559.28, 68.42], ["M9", 564.48, 68.42], ["M9", 658.08, 68.42], ["M9", 663.28, 68.42],
-  ["M9", 756.88, 68.42], ["M9", 762.08, 68.42], ["M9", 767.28, 68.42], ["M9", 855.68, 68.42],
-  ["M9", 860.88, 68.42], ["M9", 866.08, 68.42], ["M9", 954.48, 68.42], ["M9", 959.68, 68.42],
-  ["M9", 964.88, 68.42], ["M9", 1053.28, 68.42], ["M9", 1058.48, 68.42], ["M9", 1063.68, 68.42],
-  ["M9", 1157.28, 68.42], ["M9", 1162.48, 68.42], ["M9", 1256.08, 68.42], ["M9", 1261.28, 68.42],
-  ["M9", 1266.48, 68.42], ["M9", 1354.88, 68.42], ["M9", 1360.08, 68.42], ["M9", 1365.28, 68.42],
-  ["M9", 8.08, 118.42], ["M9", 13.28, 118.42], ["M9", 106.88, 118.42], ["M9", 112.08, 118.42],
-  ["M9", 117.28, 118.42], ["M9", 205.68, 118.42], ["M9", 210.88, 118.42], ["M9", 216.08, 118.42],
-  ["M9", 304.48, 118.42], ["M9", 309.68, 118.42], ["M9", 314.88, 118.42], ["M9", 403.28, 118.42],
-  ["M9", 408.48, 118.42], ["M9", 413.68, 118.42], ["M9", 507.28, 118.42], ["M9", 512.48, 118.42],
-  ["M9", 606.08, 118.42], ["M9", 611.28, 118.42], ["M9", 616.48, 118.42], ["M9", 704.88, 118.42],
-  ["M9", 710.08, 118.42], ["M9", 715.28, 118.42], ["M9", 803.68, 118.42], ["M9", 808.88, 118.42],
-  ["M9", 814.08, 118.42], ["M9", 907.68, 118.42], ["M9", 912.88, 118.42], ["M9", 1006.48, 118.42],
-  ["M9", 1011.68, 118.42], ["M9", 1016.88, 118.42], ["M9", 1105.28, 118.42], ["M9", 1110.48, 118.42],
-  ["M9", 1115.68, 118.42], ["M9", 1204.08, 118.42], ["M9", 1209.28, 118.42], ["M9", 1214.48, 118.42],
-  ["M9", 1308.08, 118.42], ["M9", 1313.28, 118.42], ["M9", 1406.88, 118.42], ["M9", 1412.08, 118.42],
-  ["M9", 1417.28, 118.42], ["M9", 54.88, 168.42], ["M9", 60.08, 168.42], ["M9", 65.28, 168.42],
-  ["M9", 153.68, 168.42], ["M9", 158.88, 168.42], ["M9", 164.08, 168.42], ["M9", 257.68, 168.42],
-  ["M9", 262.88, 168.42], ["M9", 356.48, 168.42], ["M9", 361.68, 168.42], ["M9", 366.88, 168.42],
-  ["M9", 455.28, 168.42], ["M9", 460.48, 168.42], ["M9", 465.68, 168.42], ["M9", 554.08, 168.42],
-  ["M9", 559.28, 168.42], ["M9", 564.48, 168.42], ["M9", 658.08, 168.42], ["M9", 663.28, 168.42],
-  ["M9", 756.88, 168.42], ["M9", 762.08, 168.42], ["M9", 767.28, 168.42], ["M9", 855.68, 168.42],
-  ["M9", 860.88, 168.42], ["M9", 866.08, 168.42], ["M9", 954.48, 168.42], ["M9", 959.68, 168.42],
-  ["M9", 964.88, 168.42], ["M9", 1053.28, 168.42], ["M9", 1058.48, 168.42], ["M9", 1063.68, 168.42],
-  ["M9", 1157.28, 168.42], ["M9", 1162.48, 168.42], ["M9", 1256.08, 168.42], ["M9", 1261.28, 168.42],
-  ["M9", 1266.48, 168.42], ["M9", 1354.88, 168.42], ["M9", 1360.08, 168.42], ["M9", 1365.28, 168.42],
+  ["M9", 4.68, 15.45], ["M9", 9.88, 15.45], ["M9", 15.08, 15.45], ["M9", 103.48, 15.45],
+  ["M9", 108.68, 15.45], ["M9", 113.88, 15.45], ["M9", 202.28, 15.45], ["M9", 207.48, 15.45],
+  ["M9", 212.68, 15.45], ["M9", 301.08, 15.45], ["M9", 306.28, 15.45], ["M9", 311.48, 15.45],
+  ["M9", 405.08, 15.45], ["M9", 410.28, 15.45], ["M9", 415.48, 15.45], ["M9", 503.88, 15.45],
+  ["M9", 509.08, 15.45], ["M9", 514.28, 15.45], ["M9", 602.68, 15.45], ["M9", 607.88, 15.45],
+  ["M9", 613.08, 15.45], ["M9", 701.48, 15.45], ["M9", 706.68, 15.45], ["M9", 711.88, 15.45],
+  ["M9", 800.28, 15.45], ["M9", 805.48, 15.45], ["M9", 810.68, 15.45], ["M9", 815.88, 15.45],
+  ["M9", 904.28, 15.45], ["M9", 909.48, 15.45], ["M9", 914.68, 15.45], ["M9", 1003.08, 15.45],
+  ["M9", 1008.28, 15.45], ["M9", 1013.48, 15.45], ["M9", 1101.88, 15.45], ["M9", 1107.08, 15.45],
+  ["M9", 1112.28, 15.45], ["M9", 1200.68, 15.45], ["M9", 1205.88, 15.45], ["M9", 1211.08, 15.45],
+  ["M9", 1304.68, 15.45], ["M9", 1309.88, 15.45], ["M9", 1315.08, 15.45], ["M9", 51.48, 65.45],
+  ["M9", 56.68, 65.45], ["M9", 61.88, 65.45], ["M9", 150.28, 65.45], ["M9", 155.48, 65.45],
+  ["M9", 160.68, 65.45], ["M9", 165.88, 65.45], ["M9", 254.28, 65.45], ["M9", 259.48, 65.45],
+  ["M9", 264.68, 65.45], ["M9", 353.08, 65.45], ["M9", 358.28, 65.45], ["M9", 363.48, 65.45],
+  ["M9", 451.88, 65.45], ["M9", 457.08, 65.45], ["M9", 462.28, 65.45], ["M9", 550.68, 65.45],
+  ["M9", 555.88, 65.45], ["M9", 561.08, 65.45], ["M9", 654.68, 65.45], ["M9", 659.88, 65.45],
+  ["M9", 665.08, 65.45], ["M9", 753.48, 65.45], ["M9", 758.68, 65.45], ["M9", 763.88, 65.45],
+  ["M9", 852.28, 65.45], ["M9", 857.48, 65.45], ["M9", 862.68, 65.45], ["M9", 951.08, 65.45],
+  ["M9", 956.28, 65.45], ["M9", 961.48, 65.45], ["M9", 1055.08, 65.45], ["M9", 1060.28, 65.45],
+  ["M9", 1065.48, 65.45], ["M9", 1153.88, 65.45], ["M9", 1159.08, 65.45], ["M9", 1164.28, 65.45],
+  ["M9", 1252.68, 65.45], ["M9", 1257.88, 65.45], ["M9", 1263.08, 65.45], ["M9", 1351.48, 65.45],
+  ["M9", 1356.68, 65.45], ["M9", 1361.88, 65.45], ["M9", 4.68, 115.45], ["M9", 9.88, 115.45],
+  ["M9", 15.08, 115.45], ["M9", 103.48, 115.45], ["M9", 108.68, 115.45], ["M9", 113.88, 115.45],
+  ["M9", 202.28, 115.45], ["M9", 207.48, 115.45], ["M9", 212.68, 115.45], ["M9", 301.08, 115.45],
+  ["M9", 306.28, 115.45], ["M9", 311.48, 115.45], ["M9", 405.08, 115.45], ["M9", 410.28, 115.45],
+  ["M9", 415.48, 115.45], ["M9", 503.88, 115.45], ["M9", 509.08, 115.45], ["M9", 514.28, 115.45],
+  ["M9", 602.68, 115.45], ["M9", 607.88, 115.45], ["M9", 613.08, 115.45], ["M9", 701.48, 115.45],
+  ["M9", 706.68, 115.45], ["M9", 711.88, 115.45], ["M9", 800.28, 115.45], ["M9", 805.48, 115.45],
+  ["M9", 810.68, 115.45], ["M9", 815.88, 115.45], ["M9", 904.28, 115.45], ["M9", 909.48, 115.45],
+  ["M9", 914.68, 115.45], ["M9", 1003.08, 115.45], ["M9", 1008.28, 115.45], ["M9", 1013.48, 115.45],
+  ["M9", 1101.88, 115.45], ["M9", 1107.08, 115.45], ["M9", 1112.28, 115.45], ["M9", 1200.68, 115.45],
+  ["M9", 1205.88, 115.45], ["M9", 1211.08, 115.45], ["M9", 1304.68, 115.45], ["M9", 1309.88, 115.45],
+  ["M9", 1315.08, 115.45], ["M9", 51.48, 165.45], ["M9", 56.68, 165.45], ["M9", 61.88, 165.45],
+  ["M9", 150.28, 165.45], ["M9", 155.48, 165.45], ["M9", 160.68, 165.45], ["M9", 165.88, 165.45],
+  ["M9", 254.28, 165.45], ["M9", 259.48, 165.45], ["M9", 264.68, 165.45], ["M9", 353.08, 165.45],
+  ["M9", 358.28, 165.45], ["M9", 363.48, 165.45], ["M9", 451.88, 165.45], ["M9", 457.08, 165.45],
+  ["M9", 462.28, 165.45], ["M9", 550.68, 165.45], ["M9", 555.88, 165.45], ["M9", 561.08, 165.45],
+  ["M9", 654.68, 165.45], ["M9", 659.88, 165.45], ["M9", 665.08, 165.45], ["M9", 753.48, 165.45],
+  ["M9", 758.68, 165.45], ["M9", 763.88, 165.45], ["M9", 852.28, 165.45], ["M9", 857.48, 165.45],
+  ["M9", 862.68, 165.45], ["M9", 951.08, 165.45], ["M9", 956.28, 165.45], ["M9", 961.48, 165.45],
+  ["M9", 1055.08, 165.45], ["M9", 1060.28, 165.45], ["M9", 1065.48, 165.45], ["M9", 1153.88, 165.45],
+  ["M9", 1159.08, 165.45], ["M9", 1164.28, 165.45], ["M9", 1252.68, 165.45], ["M9", 1257.88, 165.45],
+  ["M9", 1263.08, 165.45], ["M9", 1351.48, 165.45], ["M9", 1356.68, 165.45], ["M9", 1361.88, 165.45],
 ]
 sources.VSS = [
-  ["M9", 57.48, 18.42], ["M9", 62.68, 18.42], ["M9", 156.28, 18.42], ["M9", 161.48, 18.42],
-  ["M9", 166.68, 18.42], ["M9", 255.08, 18.42], ["M9", 260.28, 18.42], ["M9", 265.48, 18.42],
-  ["M9", 353.88, 18.42], ["M9", 359.08, 18.42], ["M9", 364.28, 18.42], ["M9", 457.88, 18.42],
-  ["M9", 463.08, 18.42], ["M9", 556.68, 18.42], ["M9", 561.88, 18.42], ["M9", 567.08, 18.42],
-  ["M9", 655.48, 18.42], ["M9", 660.68, 18.42], ["M9", 665.88, 18.42], ["M9", 754.28, 18.42],
-  ["M9", 759.48, 18.42], ["M9", 764.68, 18.42], ["M9", 858.28, 18.42], ["M9", 863.48, 18.42],
-  ["M9", 957.08, 18.42], ["M9", 962.28, 18.42], ["M9", 967.48, 18.42], ["M9", 1055.88, 18.42],
-  ["M9", 1061.08, 18.42], ["M9", 1066.28, 18.42], ["M9", 1154.68, 18.42], ["M9", 1159.88, 18.42],
-  ["M9", 1165.08, 18.42], ["M9", 1253.48, 18.42], ["M9", 1258.68, 18.42], ["M9", 1263.88, 18.42],
-  ["M9", 1357.48, 18.42], ["M9", 1362.68, 18.42], ["M9", 5.48, 68.42], ["M9", 10.68, 68.42],
-  ["M9", 15.88, 68.42], ["M9", 104.28, 68.42], ["M9", 109.48, 68.42], ["M9", 114.68, 68.42],
-  ["M9", 208.28, 68.42], ["M9", 213.48, 68.42], ["M9", 307.08, 68.42], ["M9", 312.28, 68.42],
-  ["M9", 317.48, 68.42], ["M9", 405.88, 68.42], ["M9", 411.08, 68.42], ["M9", 416.28, 68.42],
-  ["M9", 504.68, 68.42], ["M9", 509.88, 68.42], ["M9", 515.08, 68.42], ["M9", 603.48, 68.42],
-  ["M9", 608.68, 68.42], ["M9", 613.88, 68.42], ["M9", 707.48, 68.42], ["M9", 712.68, 68.42],
-  ["M9", 806.28, 68.42], ["M9", 811.48, 68.42], ["M9", 816.68, 68.42], ["M9", 905.08, 68.42],
-  ["M9", 910.28, 68.42], ["M9", 915.48, 68.42], ["M9", 1003.88, 68.42], ["M9", 1009.08, 68.42],
-  ["M9", 1014.28, 68.42], ["M9", 1107.88, 68.42], ["M9", 1113.08, 68.42], ["M9", 1206.68, 68.42],
-  ["M9", 1211.88, 68.42], ["M9", 1217.08, 68.42], ["M9", 1305.48, 68.42], ["M9", 1310.68, 68.42],
-  ["M9", 1315.88, 68.42], ["M9", 1404.28, 68.42], ["M9", 1409.48, 68.42], ["M9", 1414.68, 68.42],
-  ["M9", 57.48, 118.42], ["M9", 62.68, 118.42], ["M9", 156.28, 118.42], ["M9", 161.48, 118.42],
-  ["M9", 166.68, 118.42], ["M9", 255.08, 118.42], ["M9", 260.28, 118.42], ["M9", 265.48, 118.42],
-  ["M9", 353.88, 118.42], ["M9", 359.08, 118.42], ["M9", 364.28, 118.42], ["M9", 457.88, 118.42],
-  ["M9", 463.08, 118.42], ["M9", 556.68, 118.42], ["M9", 561.88, 118.42], ["M9", 567.08, 118.42],
-  ["M9", 655.48, 118.42], ["M9", 660.68, 118.42], ["M9", 665.88, 118.42], ["M9", 754.28, 118.42],
-  ["M9", 759.48, 118.42], ["M9", 764.68, 118.42], ["M9", 858.28, 118.42], ["M9", 863.48, 118.42],
-  ["M9", 957.08, 118.42], ["M9", 962.28, 118.42], ["M9", 967.48, 118.42], ["M9", 1055.88, 118.42],
-  ["M9", 1061.08, 118.42], ["M9", 1066.28, 118.42], ["M9", 1154.68, 118.42], ["M9", 1159.88, 118.42],
-  ["M9", 1165.08, 118.42], ["M9", 1253.48, 118.42], ["M9", 1258.68, 118.42], ["M9", 1263.88, 118.42],
-  ["M9", 1357.48, 118.42], ["M9", 1362.68, 118.42], ["M9", 5.48, 168.42], ["M9", 10.68, 168.42],
-  ["M9", 15.88, 168.42], ["M9", 104.28, 168.42], ["M9", 109.48, 168.42], ["M9", 114.68, 168.42],
-  ["M9", 208.28, 168.42], ["M9", 213.48, 168.42], ["M9", 307.08, 168.42], ["M9", 312.28, 168.42],
-  ["M9", 317.48, 168.42], ["M9", 405.88, 168.42], ["M9", 411.08, 168.42], ["M9", 416.28, 168.42],
-  ["M9", 504.68, 168.42], ["M9", 509.88, 168.42], ["M9", 515.08, 168.42], ["M9", 603.48, 168.42],
-  ["M9", 608.68, 168.42], ["M9", 613.88, 168.42], ["M9", 707.48, 168.42], ["M9", 712.68, 168.42],
-  ["M9", 806.28, 168.42], ["M9", 811.48, 168.42], ["M9", 816.68, 168.42], ["M9", 905.08, 168.42],
-  ["M9", 910.28, 168.42], ["M9", 915.48, 168.42], ["M9", 1003.88, 168.42], ["M9", 1009.08, 168.42],
-  ["M9", 1014.28, 168.42], ["M9", 1107.88, 168.42], ["M9", 1113.08, 168.42], ["M9", 1206.68, 168.42],
-  ["M9", 1211.88, 168.42], ["M9", 1217.08, 168.42], ["M9", 1305.48, 168.42], ["M9", 1310.68, 168.42],
-  ["M9", 1315.88, 168.42], ["M9", 1404.28, 168.42], ["M9", 1409.48, 168.42], ["M9", 1414.68, 168.42],
+  ["M9", 54.08, 15.45], ["M9", 59.28, 15.45], ["M9", 64.48, 15.45], ["M9", 152.88, 15.45],
+  ["M9", 158.08, 15.45], ["M9", 163.28, 15.45], ["M9", 251.68, 15.45], ["M9", 256.88, 15.45],
+  ["M9", 262.08, 15.45], ["M9", 350.48, 15.45], ["M9", 355.68, 15.45], ["M9", 360.88, 15.45],
+  ["M9", 454.48, 15.45], ["M9", 459.68, 15.45], ["M9", 464.88, 15.45], ["M9", 553.28, 15.45],
+  ["M9", 558.48, 15.45], ["M9", 563.68, 15.45], ["M9", 652.08, 15.45], ["M9", 657.28, 15.45],
+  ["M9", 662.48, 15.45], ["M9", 750.88, 15.45], ["M9", 756.08, 15.45], ["M9", 761.28, 15.45],
+  ["M9", 854.88, 15.45], ["M9", 860.08, 15.45], ["M9", 865.28, 15.45], ["M9", 953.68, 15.45],
+  ["M9", 958.88, 15.45], ["M9", 964.08, 15.45], ["M9", 1052.48, 15.45], ["M9", 1057.68, 15.45],
+  ["M9", 1062.88, 15.45], ["M9", 1151.28, 15.45], ["M9", 1156.48, 15.45], ["M9", 1161.68, 15.45],
+  ["M9", 1250.08, 15.45], ["M9", 1255.28, 15.45], ["M9", 1260.48, 15.45], ["M9", 1265.68, 15.45],
+  ["M9", 1354.08, 15.45], ["M9", 1359.28, 15.45], ["M9", 1364.48, 15.45], ["M9", 2.08, 65.45],
+  ["M9", 7.28, 65.45], ["M9", 12.48, 65.45], ["M9", 100.88, 65.45], ["M9", 106.08, 65.45],
+  ["M9", 111.28, 65.45], ["M9", 204.88, 65.45], ["M9", 210.08, 65.45], ["M9", 215.28, 65.45],
+  ["M9", 303.68, 65.45], ["M9", 308.88, 65.45], ["M9", 314.08, 65.45], ["M9", 402.48, 65.45],
+  ["M9", 407.68, 65.45], ["M9", 412.88, 65.45], ["M9", 501.28, 65.45], ["M9", 506.48, 65.45],
+  ["M9", 511.68, 65.45], ["M9", 600.08, 65.45], ["M9", 605.28, 65.45], ["M9", 610.48, 65.45],
+  ["M9", 615.68, 65.45], ["M9", 704.08, 65.45], ["M9", 709.28, 65.45], ["M9", 714.48, 65.45],
+  ["M9", 802.88, 65.45], ["M9", 808.08, 65.45], ["M9", 813.28, 65.45], ["M9", 901.68, 65.45],
+  ["M9", 906.88, 65.45], ["M9", 912.08, 65.45], ["M9", 1000.48, 65.45], ["M9", 1005.68, 65.45],
+  ["M9", 1010.88, 65.45], ["M9", 1104.48, 65.45], ["M9", 1109.68, 65.45], ["M9", 1114.88, 65.45],
+  ["M9", 1203.28, 65.45], ["M9", 1208.48, 65.45], ["M9", 1213.68, 65.45], ["M9", 1302.08, 65.45],
+  ["M9", 1307.28, 65.45], ["M9", 1312.48, 65.45], ["M9", 54.08, 115.45], ["M9", 59.28, 115.45],
+  ["M9", 64.48, 115.45], ["M9", 152.88, 115.45], ["M9", 158.08, 115.45], ["M9", 163.28, 115.45],
+  ["M9", 251.68, 115.45], ["M9", 256.88, 115.45], ["M9", 262.08, 115.45], ["M9", 350.48, 115.45],
+  ["M9", 355.68, 115.45], ["M9", 360.88, 115.45], ["M9", 454.48, 115.45], ["M9", 459.68, 115.45],
+  ["M9", 464.88, 115.45], ["M9", 553.28, 115.45], ["M9", 558.48, 115.45], ["M9", 563.68, 115.45],
+  ["M9", 652.08, 115.45], ["M9", 657.28, 115.45], ["M9", 662.48, 115.45], ["M9", 750.88, 115.45],
+  ["M9", 756.08, 115.45], ["M9", 761.28, 115.45], ["M9", 854.88, 115.45], ["M9", 860.08, 115.45],
+  ["M9", 865.28, 115.45], ["M9", 953.68, 115.45], ["M9", 958.88, 115.45], ["M9", 964.08, 115.45],
+  ["M9", 1052.48, 115.45], ["M9", 1057.68, 115.45], ["M9", 1062.88, 115.45], ["M9", 1151.28, 115.45],
+  ["M9", 1156.48, 115.45], ["M9", 1161.68, 115.45], ["M9", 1250.08, 115.45], ["M9", 1255.28, 115.45],
+  ["M9", 1260.48, 115.45], ["M9", 1265.68, 115.45], ["M9", 1354.08, 115.45], ["M9", 1359.28, 115.45],
+  ["M9", 1364.48, 115.45], ["M9", 2.08, 165.45], ["M9", 7.28, 165.45], ["M9", 12.48, 165.45],
+  ["M9", 100.88, 165.45], ["M9", 106.08, 165.45], ["M9", 111.28, 165.45], ["M9", 204.88, 165.45],
+  ["M9", 210.08, 165.45], ["M9", 215.28, 165.45], ["M9", 303.68, 165.45], ["M9", 308.88, 165.45],
+  ["M9", 314.08, 165.45], ["M9", 402.48, 165.45], ["M9", 407.68, 165.45], ["M9", 412.88, 165.45],
+  ["M9", 501.28, 165.45], ["M9", 506.48, 165.45], ["M9", 511.68, 165.45], ["M9", 600.08, 165.45],
+  ["M9", 605.28, 165.45], ["M9", 610.48, 165.45], ["M9", 615.68, 165.45], ["M9", 704.08, 165.45],
+  ["M9", 709.28, 165.45], ["M9", 714.48, 165.45], ["M9", 802.88, 165.45], ["M9", 808.08, 165.45],
+  ["M9", 813.28, 165.45], ["M9", 901.68, 165.45], ["M9", 906.88, 165.45], ["M9", 912.08, 165.45],
+  ["M9", 1000.48, 165.45], ["M9", 1005.68, 165.45], ["M9", 1010.88, 165.45], ["M9", 1104.48, 165.45],
+  ["M9", 1109.68, 165.45], ["M9", 1114.88, 165.45], ["M9", 1203.28, 165.45], ["M9", 1208.48, 165.45],
+  ["M9", 1213.68, 165.45], ["M9", 1302.08, 165.45], ["M9", 1307.28, 165.45], ["M9", 1312.48, 165.45],
 ]
