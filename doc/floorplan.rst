@@ -236,42 +236,58 @@ Results
      - Target
      - Placement
      - Global route
+     - Routed
    * - worst setup slack (slow corner)
      - -50 ps or better
      - +90 ps
      - +43 ps
+     - +62 ps
    * - total negative slack
      - 
+     - 0
      - 0
      - 0
    * - worst hold slack (fast corner)
      - 
      - +6 ps
      - +20 ps
+     - +11 ps
    * - gcell edges over the router's capacity
      - 0
+     - 
+     - 0
+     - 
+   * - router violations
+     - 0
+     - 
      - 
      - 0
    * - utilization
      - 54%
      - 52.8%
      - 54.9%
+     - 54.9%
    * - cells, taps excluded
      - about 23,000
      - 18,117
+     - 21,824
      - 21,824
    * - SLVT share of the cells
      - 28% or less
      - 1.5%
      - 1.0%
+     - 1.0%
    * - static drop (estimate)
      - 1.4%
      - 
      - 0.62%
+     - 
 
 The figures at global route include the clock tree, 3,589 hold buffers (most
 of them at the bank inputs, which ask 50 ps of hold) and the repairs made with
-global-route parasitics. Detailed routing was not run.
+global-route parasitics. The routed figures come from the flow's final report
+with extracted parasitics; the clock tree is the one that the placement flow
+builds, and sign-off has not timed the routed layout yet.
 
 ``scripts/partition_checks.tcl`` holds the placed partition to its constraints
 (every query matches, every endpoint has a setup or delay limit), its macros

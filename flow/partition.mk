@@ -21,7 +21,7 @@ PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(PARTITION_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(PARTITION_DONT_USE)" \
   -o $(PARTITION_RESULTS)/1_2_yosys.v -o $(PARTITION_RESULTS)/1_2_yosys.sdc
 
-.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-grt partition-route \
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-grt partition-route partition-final \
   partition-checks partition-equivalence partition-ir partition-image check-floorplan ci-partition
 
 # synthesis
@@ -65,6 +65,11 @@ partition-grt: partition-cts
 
 partition-route: partition-grt
 	$(PARTITION_FLOW) route
+
+partition-final: partition-route
+	$(PARTITION_FLOW) finish
+	cp $(PARTITION_RESULTS)/6_final.def $(PARTITION_BUILD)/final.def
+	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_BUILD)/final.gds
 
 # placed view, held to the flow's own checks
 $(PARTITION_BUILD)/placed.def: partition-place

@@ -3,8 +3,9 @@ Partition runs
 
 Each run takes the partition from synthesis through placement, the clock tree
 and global routing with the flow of ``flow/partition.mk``, four threads. The
-figures in ``runs.csv`` are read after detailed placement and after global
-routing:
+figures in ``runs.csv`` are read after detailed placement, after global
+routing and, where it was run, after detailed routing with extracted
+parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +21,7 @@ routing:
      - gcell edges over the router's derated capacity after the first global
        route, one track each in every run
    * - ``drc``
-     - empty: detailed routing was not run
+     - the detailed router's violations; empty where it was not run
    * - ``area_um2``
      - standard cells and taps, banks excluded
    * - ``cells``
@@ -59,6 +60,9 @@ routing:
    * - r09
      - routability aimed at 0.85 of the tracks
      - *r09*
+   * - r10
+     - r09 taken on through detailed routing and the final report
+     - *r10: routed*
 
 The checks' runs on bad inputs are in *Partition checks on bad inputs*, and
 the cell counts at other FIFO depths in *Refill FIFO depth and cell count*.

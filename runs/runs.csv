@@ -16,3 +16,6 @@ r08,partition,placement,94.1,0,7.3,,,2979,18121
 r08,partition,global route,77.9,0,20.0,3,,3380,22579
 r09,partition,placement,89.8,0,6.0,,,2978,18117
 r09,partition,global route,43.0,0,20.0,0,,3310,21824
+r10,partition,placement,89.8,0,6.0,,,2978,18117
+r10,partition,global route,43.0,0,20.0,0,,3310,21824
+r10,partition,routed,62.1,0,10.9,0,0,3310,21824

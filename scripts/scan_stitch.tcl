@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # the pins are fixed by the floorplan, so the flow skipped the first placement: make it here
 set unplaced 0
@@ -87,7 +86,7 @@ proc serpentine {insts stripe} {
 }
 
 # the scan ports are timed on the core clock, so the other domains sit inside the last chain,
-# between two runs of core flops
+# an eighth of the core flops from the end of the order
 set ordered [serpentine [dict get $domains clk] $stripe]
 set others {}
 foreach domain [lsort [dict keys $domains]] {
