@@ -28,12 +28,21 @@ not kept.
    * - ``partition_checks.tcl``, constrained endpoints
      - a first trial constraint file without a delay on ``scan_en``
      - FAIL: 2,840 scan enable pins
+   * - ``partition_checks.tcl``, constraints
+     - the flow constraints and one line more, a false path from
+       ``srch_req_z*``
+     - FAIL: the query ``get_ports srch_req_z*`` finds nothing
+   * - ``partition_checks.tcl``, macros
+     - r09's placement with bank 1 turned MX and no longer fixed
+     - FAIL: not fixed, outside the core and turned MX; the placement check
+       fails too
    * - equivalence
      - the placed netlist with one ``INVx1`` made a ``BUFx2``
      - not equivalent, first at ``srch_seg_data[184]``
 
 The commands were ``python3 scripts/check_floorplan.py --def DEF --config
-CONFIG --chains CHAINS`` on the r08 layout, the ``partition-checks`` target of
+CONFIG --chains CHAINS`` on the r08 layout, ``scripts/partition_checks.tcl`` as the
+``partition-checks`` target of
 ``flow/partition.mk``, and the partition's equivalence job on the changed
 netlist; each exited 1.
 

@@ -36,5 +36,9 @@ reached every bank pin in the 6 um channels without a warning. The clock tree an
 hold repair were left as the placement flow builds them, with the flow
 reporting 209 ps of setup skew, and the final report reads one set of
 parasitics for both corners, so the hold figure is an estimate until sign-off
-times each corner with its own. The views for the top and the sign-off run
-belong to the clock tree and routing work that follows.
+times each corner with its own. Sign-off's timing and electrical checks alone (``signoff run
+signoff/rsi_partition.toml --only slack,electrical``) pass on the routed
+layout, in every mode at both corners: setup +105 ps and hold +12 ps, with the
+note that paths through the banks rest on their typical view. The views for
+the top and the whole sign-off run belong to the clock tree and routing work
+that follows.
