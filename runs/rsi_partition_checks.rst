@@ -41,10 +41,9 @@ not kept.
      - not equivalent, first at ``srch_seg_data[184]``
 
 The commands were ``python3 scripts/check_floorplan.py --def DEF --config
-CONFIG --chains CHAINS`` on the r08 layout, ``scripts/partition_checks.tcl`` as the
-``partition-checks`` target of
-``flow/partition.mk``, and the partition's equivalence job on the changed
-netlist; each exited 1.
+CONFIG --chains CHAINS`` on the r08 layout, ``scripts/partition_checks.tcl``
+as the ``partition-checks`` target of ``flow/partition.mk``, and the
+partition's equivalence job on the changed netlist; each exited 1.
 
 The supply fault was real: the stitching script now connects the supplies of
 the cells that it adds. The constraint file of the second case was a trial of
