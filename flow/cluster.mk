@@ -11,9 +11,11 @@ CLUSTER_RESULTS = $(CLUSTER_BUILD)/flow/results/asap7/rsi_cluster/base
 CLUSTER_LOGS = $(CLUSTER_BUILD)/flow/logs/asap7/rsi_cluster/base
 CLUSTER_REPORTS = $(CLUSTER_BUILD)/flow/reports/asap7/rsi_cluster/base
 
-# The partition's abstract comes from its own flow. Until that writes one, a
-# stand-in of the planned size and pin sides lets the top go ahead.
-CLUSTER_PARTITION_VIEWS ?= $(CLUSTER_BUILD)/placeholder
+# The partition's abstract and timing view come from its placed database
+# until the partition flow writes its own.
+CLUSTER_PARTITION_VIEWS ?= $(CLUSTER_BUILD)/partition
+PARTITION_DB ?= $(REPO_ROOT)/build/rsi_partition/flow/results/asap7/rsi_partition/base/3_place.odb
+PARTITION_VIEWS_SDC = $(REPO_ROOT)/constraints/rsi_partition/views.sdc
 
 # the platform's list, and every flop without a scan twin but the TAP's
 CLUSTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
@@ -26,12 +28,15 @@ CLUSTER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(CLUSTER_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(CLUSTER_DONT_USE)" \
   -o $(CLUSTER_RESULTS)/1_2_yosys.v -o $(CLUSTER_RESULTS)/1_2_yosys.sdc
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-export cluster-route-check cluster-early \
-  cluster-image ci-cluster
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-export cluster-route-check cluster-ir \
+  cluster-early cluster-image ci-cluster
 
-$(CLUSTER_BUILD)/placeholder/rsi_partition.lef $(CLUSTER_BUILD)/placeholder/rsi_partition.lib: \
-    $(REPO_ROOT)/scripts/cluster_placeholder.tcl
-	tclsh $< $(CLUSTER_BUILD)/placeholder
+$(CLUSTER_BUILD)/partition/rsi_partition.lef $(CLUSTER_BUILD)/partition/rsi_partition.lib &: \
+    $(PARTITION_DB) $(PARTITION_VIEWS_SDC) $(REPO_ROOT)/scripts/cluster_partition_views.tcl
+	mkdir -p $(CLUSTER_BUILD)/partition
+	cd $(CLUSTER_BUILD) && CLUSTER_PARTITION_VIEWS=$(CLUSTER_BUILD)/partition PARTITION_DB=$(PARTITION_DB) \
+	  PARTITION_VIEWS_SDC=$(PARTITION_VIEWS_SDC) \
+	  $(call layout_script,$(REPO_ROOT)/scripts/cluster_partition_views.tcl,$(CLUSTER_BUILD)/partition/views.log)
 
 # synthesis, with the partition as a black box timed by its abstract
 cluster-synth: $(CLUSTER_BUILD)/synth.v
@@ -56,7 +61,7 @@ $(CLUSTER_RESULTS)/hooks.floorplan: $(addprefix $(REPO_ROOT)/scripts/cluster_,fl
 	rm -f $(CLUSTER_RESULTS)/2_1_floorplan.odb
 	touch $@
 
-$(CLUSTER_RESULTS)/hooks.place: $(addprefix $(REPO_ROOT)/scripts/cluster_,place.tcl scan.tcl)
+$(CLUSTER_RESULTS)/hooks.place: $(addprefix $(REPO_ROOT)/scripts/cluster_,place.tcl scan.tcl resize.tcl)
 	rm -f $(CLUSTER_RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@
 
@@ -69,20 +74,32 @@ cluster-place: cluster-floorplan $(CLUSTER_RESULTS)/hooks.place
 # placed view, timing and a global route of the placed cells
 cluster-export: $(CLUSTER_BUILD)/placed.def
 
-$(CLUSTER_BUILD)/placed.def: cluster-place $(REPO_ROOT)/scripts/cluster_export.tcl
+$(CLUSTER_BUILD)/placed.def: cluster-place $(REPO_ROOT)/scripts/cluster_export.tcl \
+    $(REPO_ROOT)/scripts/cluster_bumps.tcl
 	cd $(CLUSTER_BUILD) && CLUSTER_RESULTS=$(CLUSTER_RESULTS) CLUSTER_BUILD=$(CLUSTER_BUILD) \
 	  CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_PARTITION_VIEWS=$(CLUSTER_PARTITION_VIEWS) \
 	  $(call layout_script,$(REPO_ROOT)/scripts/cluster_export.tcl,$(CLUSTER_BUILD)/export.log)
-	grep '^placed' $(CLUSTER_BUILD)/export.log
+	grep -E '^(placed|bumps)' $(CLUSTER_BUILD)/export.log
 
 cluster-route-check: $(CLUSTER_BUILD)/placed.def
 	cd $(CLUSTER_BUILD) && CLUSTER_RESULTS=$(CLUSTER_RESULTS) CLUSTER_BUILD=$(CLUSTER_BUILD) \
 	  $(call layout_script,$(REPO_ROOT)/scripts/cluster_route_check.tcl,$(CLUSTER_BUILD)/route_check.log)
 	grep -E 'GRT-9010|GRT-9011|GRT-0018|^Total ' $(CLUSTER_BUILD)/route_check.log
 
+# static drop from the bumps at the peak load, with each partition at the
+# power of its own peak-load estimate
+PARTITION_POWER_MW ?= 35
+
+cluster-ir: $(CLUSTER_BUILD)/placed.def $(REPO_ROOT)/scripts/cluster_ir.tcl
+	cd $(CLUSTER_BUILD) && CLUSTER_RESULTS=$(CLUSTER_RESULTS) CLUSTER_BUILD=$(CLUSTER_BUILD) \
+	  CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_PARTITION_VIEWS=$(CLUSTER_PARTITION_VIEWS) \
+	  PARTITION_POWER_MW=$(PARTITION_POWER_MW) \
+	  $(call layout_script,$(REPO_ROOT)/scripts/cluster_ir.tcl,$(CLUSTER_BUILD)/ir.log)
+	grep '^ir ' $(CLUSTER_BUILD)/ir.log
+
 # the sign-off command's early checks, on the placed layout
 cluster-early: $(CLUSTER_BUILD)/placed.def
-	cd $(REPO_ROOT) && signoff run signoff/rsi_cluster.toml --early $(CLUSTER_BUILD)/placed.def
+	cd $(REPO_ROOT) && signoff run signoff/rsi_cluster.toml -j $(CLUSTER_THREADS) --early $(CLUSTER_BUILD)/placed.def --out $(CLUSTER_BUILD)/early
 
 # picture of the placed top
 cluster-image: $(CLUSTER_BUILD)/placed.def

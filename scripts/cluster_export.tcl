@@ -21,3 +21,5 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $build/placed_hold
 puts "placed setup wns [format %.1f [worst_slack -max]] ps tns [format %.1f [total_negative_slack -max]] ps"
 puts "placed hold wns [format %.1f [worst_slack -min]] ps tns [format %.1f [total_negative_slack -min]] ps"
 report_design_area
+
+source [file join [file dirname [info script]] cluster_bumps.tcl]

@@ -67,9 +67,9 @@ dict for {index partition} $partitions {
 }
 
 
-# BIST collector in the channel at the die's centre: all eight partitions'
-# done flags meet in one cycle, and from the centre no partition is more than
-# half the die away
+# BIST collector in the upper end of the channel at the die's centre: all
+# eight partitions' done flags meet in one cycle, and from the centre no
+# partition is more than half the die away
 set channel_left 0
 set channel_right [$core xMax]
 dict for {index partition} $partitions {
@@ -97,7 +97,8 @@ foreach inst [$block getInsts] {
 }
 set region [odb::dbRegion_create $block mbist]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region $rows_left [$core yMin] $rows_right $partition_top
+set collector_height [expr {round(32.4 * $dbu)}]
+odb::dbBox_create $region $rows_left [expr {$partition_top - $collector_height}] $rows_right $partition_top
 set group [odb::dbGroup_create $region mbist]
 foreach inst $members {
   $group addInst $inst

@@ -7,4 +7,4 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The clock tree is not built yet, so the core clock's single net of some
 # 6,500 pins is left out rather than routed as one tree.
 set build $::env(CLUSTER_BUILD)
-global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_report_file $build/congestion.rpt -verbose
+global_route -skip_large_fanout_nets 1000 -congestion_report_file $build/congestion.rpt -verbose

@@ -114,8 +114,8 @@ while {[llength $units] > 0} {
 
 # Within a segment the core domain comes first, since scan_in is timed
 # against the core clock, and the ring and TAP domains follow, each behind a
-# lockup latch. Each domain runs in stripes across the segment, alternately
-# west and east bound.
+# lockup latch. Each domain runs in stripes across the segment from north to
+# south, towards the partitions, alternately west and east bound.
 set stripe [ord::microns_to_dbu 4.0]
 proc ordered {segment stripe} {
   set keyed {}
@@ -124,7 +124,7 @@ proc ordered {segment stripe} {
     set domain [clock_root [$first findITerm CLK]]
     set rank [expr {$domain eq "clk" ? 0 : 1}]
     lassign [center $first] x y
-    set row [expr {$y / $stripe}]
+    set row [expr {-($y / $stripe)}]
     set key [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $rank $domain $row $key $unit]
   }
@@ -209,6 +209,12 @@ for {set k 0} {$k < $chains} {incr k} {
 }
 
 global_connect
+
+# The constraints set scan exceptions only on ports that reach registers, and
+# before the stitch none did. Read them again, and write them over the
+# floorplan's copy, from which the later stages take theirs.
+read_sdc $::env(CLUSTER_SDC)
+write_sdc $::env(RESULTS_DIR)/2_floorplan.sdc
 
 set file [open $::env(SCAN_CHAIN_FILE) w]
 puts $file [join $report "\n"]

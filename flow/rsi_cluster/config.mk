@@ -28,9 +28,11 @@ export PDN_TCL = $(CLUSTER_SCRIPTS)/cluster_pdn.tcl
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_SCRIPTS)/cluster_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_SCRIPTS)/cluster_scan.tcl
-export PLACE_DENSITY = 0.45
+export POST_RESIZE_TCL = $(CLUSTER_SCRIPTS)/cluster_resize.tcl
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export TNS_END_PERCENT = 100
 
 # scan: 32 chains, each a top segment ahead of one partition chain
