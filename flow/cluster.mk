@@ -29,7 +29,7 @@ CLUSTER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(CLUSTER_RESULTS)/1_2_yosys.v -o $(CLUSTER_RESULTS)/1_2_yosys.sdc
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-export cluster-route-check cluster-ir \
-  cluster-early cluster-image ci-cluster
+  cluster-checks cluster-early cluster-image ci-cluster
 
 $(CLUSTER_BUILD)/partition/rsi_partition.lef $(CLUSTER_BUILD)/partition/rsi_partition.lib &: \
     $(PARTITION_DB) $(PARTITION_VIEWS_SDC) $(REPO_ROOT)/scripts/cluster_partition_views.tcl
@@ -86,6 +86,16 @@ cluster-route-check: $(CLUSTER_BUILD)/placed.def
 	  $(call layout_script,$(REPO_ROOT)/scripts/cluster_route_check.tcl,$(CLUSTER_BUILD)/route_check.log)
 	grep -E 'GRT-9010|GRT-9011|GRT-0018|^Total ' $(CLUSTER_BUILD)/route_check.log
 
+# the placed top held to the floorplan, layer and scan targets
+PARTITION_SCAN_CHAIN_FILE ?= $(REPO_ROOT)/build/rsi_partition/scan_chains.txt
+
+cluster-checks: $(CLUSTER_BUILD)/placed.def $(REPO_ROOT)/scripts/cluster_checks.tcl
+	cd $(CLUSTER_BUILD) && CLUSTER_DB=$(CLUSTER_RESULTS)/3_place.odb CLUSTER_SDC=$(CLUSTER_SDC) \
+	  CLUSTER_PARTITION_VIEWS=$(CLUSTER_PARTITION_VIEWS) CLUSTER_CONFIG=$(CLUSTER_CONFIG) \
+	  SCAN_CHAIN_FILE=$(CLUSTER_BUILD)/scan_chains.txt PARTITION_SCAN_CHAIN_FILE=$(PARTITION_SCAN_CHAIN_FILE) \
+	  $(call layout_script,$(REPO_ROOT)/scripts/cluster_checks.tcl,$(CLUSTER_BUILD)/checks.log)
+	grep -E '^(check|scan chains)' $(CLUSTER_BUILD)/checks.log
+
 # static drop from the bumps at the peak load, with each partition at the
 # power of its own peak-load estimate
 PARTITION_POWER_MW ?= 35
@@ -107,4 +117,4 @@ cluster-image: $(CLUSTER_BUILD)/placed.def
 	  CLUSTER_PARTITION_VIEWS=$(CLUSTER_PARTITION_VIEWS) \
 	  openroad -exit -no_init $(REPO_ROOT)/scripts/cluster_image.tcl > image.log 2>&1
 
-ci-cluster: cluster-early
+ci-cluster: cluster-checks cluster-route-check cluster-early

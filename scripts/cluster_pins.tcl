@@ -91,7 +91,7 @@ set west {ring_clk ring_rst_n}
 foreach pattern {ring_in_* ring_out_* tck tms tdi tdo trst_n scan_en test_mode scan_in* scan_out*} {
   set ports [lmap bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {![string match $pattern $name] || [lsearch $west $name] >= 0} {
+    if {![string match $pattern $name] || [lsearch -exact $west $name] >= 0} {
       continue
     }
     set name
