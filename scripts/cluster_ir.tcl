@@ -55,7 +55,9 @@ foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc $build/bumps_$net.txt -voltage_file $build/ir_$net.csv
 }
 
-# drop at the partitions' supply pins and at the top's own cells, in % of the supply
+# drop at the partitions' supply pins and at the top's own cells, in % of the
+# supply, against the top's share of 1.0%
+set over {}
 foreach net {VDD VSS} {
   set partition_worst 0.0
   set cell_worst 0.0
@@ -72,4 +74,10 @@ foreach net {VDD VSS} {
   }
   close $file
   puts [format "ir %s partition pins %.2f%% top cells %.2f%%" $net $partition_worst $cell_worst]
+  if {max($partition_worst, $cell_worst) > 1.0} {
+    lappend over $net
+  }
+}
+if {[llength $over] > 0} {
+  utl::error FLW 50 "static drop above 1.0% on [join $over { and }]"
 }
