@@ -137,7 +137,10 @@ the step within it that builds the failing case.
      - medium
      - The target mask is looked up in the link input stage and registered
        with the beat.
-     - Placed timing of the top at SS (top runs).
+     - Placed timing of the top at SS, where the crossbar's select paths and
+       the link stages' lookup are the critical ones, *c07 to c09: setup
+       repair at placement* and *c10 to c13: the partition's own view*
+       (*Top runs*).
    * - R1
      - After a load from a finished picture every read stayed clamped. The
        local watermark moved only on end-of-row beats, and a finished picture
