@@ -256,7 +256,8 @@ Cluster top
        A beat retires when its mask is empty.
    * - repeaters
      - ``rsi_repeater``
-     - One register on each crossbar output, and one on each credit return.
+     - One register on each crossbar output. A plain register in
+       ``rsi_cluster`` does the same for each credit return.
    * - ring node and registers
      - ``rsi_ring_node``, ``rsi_cluster_config``
      - Node 8 of the ring: picture-to-core map, ``WM_RESET``, ``STATUS``,
