@@ -422,7 +422,9 @@ A dropped beat of picture *P* whose group is in the window and whose line is
 above *L0* + count(G) is a *skip*. It is counted in ``ERRORS`` only if
 *L0* + count(G) was not below *W* before the beat, that is when every completed
 line had already been written to the group. A skip during an unfinished refill
-is legal and is not counted.
+is legal and is not counted. The rule applies to lines past the window as
+well, so a line that the live stream leaves out is counted even when the group
+is full. A load does not clear ``ERRORS``.
 
 Banks
 ~~~~~
@@ -618,7 +620,15 @@ not implemented and their codes select BYPASS, as every unlisted code does.
      - 1 bit, captures 0.
 
 ``MBIST_STATUS.done`` is 1 when every partition has finished since the last
-start, and stays 1 until the next start or a core reset.
+start, and stays 1 until the next start or a core reset. A rising edge of
+``start`` while BIST runs has no effect, and a ``start`` left at 1 through a
+core reset does not start BIST again: it must be written 0 and then 1.
+
+``tdo`` is driven at all times. It is 0 outside Shift-IR and Shift-DR, and
+unknown after power-up until the first falling edge of ``tck``. Update-IR and
+Update-DR take effect at the rising edge of ``tck`` that leaves the state.
+Test-Logic-Reset reached through ``tms`` keeps ``MBIST_CTRL``; only ``trst_n``
+clears it.
 
 Orders that are free or fixed
 -----------------------------
