@@ -84,7 +84,7 @@ $(CLUSTER_BUILD)/placed.def: cluster-place $(REPO_ROOT)/scripts/cluster_export.t
 cluster-route-check: $(CLUSTER_BUILD)/placed.def
 	cd $(CLUSTER_BUILD) && CLUSTER_RESULTS=$(CLUSTER_RESULTS) CLUSTER_BUILD=$(CLUSTER_BUILD) \
 	  $(call layout_script,$(REPO_ROOT)/scripts/cluster_route_check.tcl,$(CLUSTER_BUILD)/route_check.log)
-	grep -E 'GRT-9010|GRT-9011|GRT-0018|^Total ' $(CLUSTER_BUILD)/route_check.log
+	grep -E 'GRT-9011|GRT-0018|^global route overflow' $(CLUSTER_BUILD)/route_check.log
 
 # the placed top held to the floorplan, layer and scan targets
 PARTITION_SCAN_CHAIN_FILE ?= $(REPO_ROOT)/build/rsi_partition/scan_chains.txt
