@@ -19,3 +19,29 @@ r09,partition,global route,43.0,0,20.0,0,,3310,21824
 r10,partition,placement,89.8,0,6.0,,,2978,18117
 r10,partition,global route,43.0,0,20.0,0,,3310,21824
 r10,partition,routed,62.1,0,10.9,0,0,3310,21824
+c01,cluster,placement,58.9,0,,,,,
+c01,cluster,global route,,,,18,,,
+c02,cluster,placement,62.3,0,,,,,
+c02,cluster,global route,,,,136,,,
+c03,cluster,placement,-49.6,-1258.7,,,,,
+c03,cluster,global route,,,,50,,,
+c04,cluster,placement,-259.6,-6071.8,,,,,
+c04,cluster,global route,,,,7,,,
+c05,cluster,placement,47.7,0,,,,,
+c05,cluster,global route,,,,9,,,
+c06,cluster,placement,-50.1,-890.8,,,,,
+c06,cluster,global route,,,,1,,,
+c07,cluster,placement,114.6,0,,,,,
+c07,cluster,global route,,,,4,,,
+c08,cluster,placement,78.2,0,,,,,
+c08,cluster,global route,,,,2,,,
+c09,cluster,placement,103.4,0,,,,,
+c09,cluster,global route,,,,2,,,
+c10,cluster,placement,-114.1,-1218.0,,,,,
+c10,cluster,global route,,,,6,,,
+c11,cluster,placement,-79.7,-642.8,,,,,
+c11,cluster,global route,,,,2,,,
+c12,cluster,placement,-4.1,-4.1,,,,,
+c12,cluster,global route,,,,1,,,
+c13,cluster,placement,-2.2,-2.2,,,,6208,41565
+c13,cluster,global route,,,,0,,,

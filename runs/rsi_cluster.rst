@@ -1,0 +1,40 @@
+Top runs
+========
+
+Each run takes the top from synthesis through placement with the flow of
+``flow/cluster.mk``, four threads, and then routes the placed cells globally
+(``make cluster-route-check``). The core clock's net is left out of that
+route, since its tree is not built yet. The figures in ``runs.csv`` are read
+after detailed placement and after that global route, with the column meanings
+of *Partition runs*, except that the top has no hold figure yet: at placement
+its clocks are ideal and the slow corner alone is loaded. ``area_um2`` counts
+the top's standard cells and taps, partitions excluded.
+
+Runs c01 to c09 placed the top on a stand-in of the partition, an outline of
+166.08 x 111.24 um with its pins on the edges that the partition's pin plan
+gives them, spread along them from c02 on, and plain register arcs. From c10 on the top takes the
+partition's LEF and slow timing view from the partition's placed database.
+Every figure rests on that abstract and on estimated wires, so all are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Runs
+     - What it decided
+   * - *c01: first placement of the top*
+     - c01
+     - scan segment order; the flow's constraints after the stitch
+   * - *c02 to c06: the crossing at the centre*
+     - c02 to c06
+     - repeater fences by halves of the strip, BIST collector at the centre
+   * - *c07 to c09: setup repair at placement*
+     - c07 to c09
+     - setup repair before legalization, output slew limit
+   * - *c10 to c13: the partition's own view*
+     - c10 to c13
+     - repair buffers out of the fences, M5 grid pitch; the present layout
+   * - *Top checks on bad inputs*
+     -
+     - the top's checks on bad inputs
