@@ -9,8 +9,10 @@ ps and capacitances in fF, the units of the ASAP7 libraries.
 Each level has one file per sign-off mode in ``constraints/rsi_partition/``
 and ``constraints/rsi_cluster/``. A mode file sets the case analysis and the
 core clock period, then reads the level's ``common.sdc``, which holds
-everything that the modes share. The layout flow reads ``flow.sdc``, and the
-partition's timing views are written from ``views.sdc``.
+everything that the modes share. The layout flow reads ``flow.sdc``. The
+timing views are written from ``views.sdc``, which leaves the drivers out: at
+the partition it is the flow's set, since the top uses those views in every
+mode, and at the top it is ``func``, the mode of the hand-off views.
 
 Clocks and modes
 ----------------
@@ -382,6 +384,11 @@ In ``func`` the core reset's test-mode multiplexer keeps a redundant term that
 joins the ``rst_n`` pin to the reset pipeline. ``test_mode`` = 0 masks it, so
 the pin acts only through the synchronizer.
 
+At the top, each top scan segment ends on the ``scan_in`` pin of a partition,
+whose chain starts with a lockup latch. The partition's scan flip-flops take
+that pin only in ``shift``, so these hops are listed as scan entries and not
+as functional crossings, whatever the domain of the segment's last register.
+
 Scan chains
 -----------
 
@@ -391,4 +398,7 @@ therefore bounds those hops for setup and leaves their hold to the lockup
 latch, which gives half a shift period. A chain must begin and end on a
 ``clk`` register, because the scan ports are timed against ``clk`` and a
 ring-domain register at either end would fall under the one-period crossing
-bound.
+bound. The last register of a top segment, which drives a partition's
+``scan_in``, should be a ``clk`` register too, so that the hop is timed with
+its hold like any other shift path. A shift pulses ``clk`` and ``ring_clk`` only, so a
+``tck`` register in a chain would not shift.

@@ -131,6 +131,12 @@ from = ["u_mbist.fail"]
 reason = "fail bits, written only when done rises and read by the TAP through the synchronized done"
 
 # scan
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["u_part*.scan_in"]
+reason = "scan entry of a partition chain, which starts with a lockup latch; the partition's scan flip-flops take it only in shift"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
