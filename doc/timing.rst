@@ -109,8 +109,10 @@ timing views are written for each corner, so the top derates the partition
 instances by the common 5%. The macro's own delays inside those views rest on
 the typical model, so every slack through a bank is an estimate.
 
-No limit on transition, capacitance or fanout is set beyond those of the
-libraries.
+The limits on transition, capacitance and fanout are those of the libraries.
+Ports have none of their own, so the output ports are held to the cells'
+320 ps transition, which keeps the flow from leaving a long wire to a port
+without repeaters.
 
 Drivers and loads
 -----------------

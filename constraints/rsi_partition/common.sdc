@@ -22,6 +22,9 @@ set_load 10 [get_ports {rf_credit bist_done bist_fail scan_out}]
 set_load 3 [get_ports {srch_req_ready srch_seg_valid srch_seg_data srch_seg_row srch_seg_clamped srch_seg_empty}]
 set_load 4 [get_ports {ring_in_ready ring_out_data ring_out_valid}]
 
+# Ports have no limit of their own in Liberty, so outputs keep the cells' 320 ps.
+set_max_transition 320 [all_outputs]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
