@@ -10,9 +10,9 @@ Each level has one file per sign-off mode in ``constraints/rsi_partition/``
 and ``constraints/rsi_cluster/``. A mode file sets the case analysis and the
 core clock period, then reads the level's ``common.sdc``, which holds
 everything that the modes share. The layout flow reads ``flow.sdc``. The
-timing views are written from ``views.sdc``, which leaves the drivers out: at
-the partition it is the flow's set, since the top uses those views in every
-mode, and at the top it is ``func``, the mode of the hand-off views.
+timing views are written from ``views.sdc``: at the partition it is the
+flow's set, since the top uses those views in every mode, and at the top it
+is ``func``, the mode of the hand-off views.
 
 Clocks and modes
 ----------------
@@ -38,7 +38,7 @@ Clocks and modes
      - top
 
 The three clocks are asynchronous to each other. Every clock has 30 ps of
-setup and 8 ps of hold uncertainty. ``tck`` runs in every mode of the top,
+setup and 8 ps of hold uncertainty. ``tck`` is timed in every mode of the top,
 since the chip may reach the TAP while ``clk`` runs.
 
 .. list-table::
@@ -118,8 +118,8 @@ Drivers and loads
 -----------------
 
 Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_R`` of the
-corner being timed, which stands for the neighbour's output buffer. The views
-of the partition are written without drivers, because a view would count the
+corner being timed, which stands for the neighbour's output buffer. The
+timing views are written without drivers, because a view would count the
 clock port's driver into every arc.
 
 .. list-table::
@@ -382,9 +382,9 @@ or is data held stable under a synchronized handshake.
      - asynchronous reset of the TAP controller, instruction and
        ``MBIST_CTRL``
 
-In ``func`` the core reset's test-mode multiplexer keeps a redundant term that
-joins the ``rst_n`` pin to the reset pipeline. ``test_mode`` = 0 masks it, so
-the pin acts only through the synchronizer.
+Outside test mode the core reset's test-mode multiplexer keeps a redundant
+term that joins the ``rst_n`` pin to the reset pipeline. ``test_mode`` = 0
+masks it, so the pin acts only through the synchronizer.
 
 At the top, each top scan segment ends on the ``scan_in`` pin of a partition,
 whose chain starts with a lockup latch. The partition's scan flip-flops take
@@ -402,5 +402,5 @@ latch, which gives half a shift period. A chain must begin and end on a
 ring-domain register at either end would fall under the one-period crossing
 bound. The last register of a top segment, which drives a partition's
 ``scan_in``, should be a ``clk`` register too, so that the hop is timed with
-its hold like any other shift path. A shift pulses ``clk`` and ``ring_clk`` only, so a
-``tck`` register in a chain would not shift.
+its hold like any other shift path. A shift pulses ``clk`` and ``ring_clk``, so a ``tck``
+register in a chain would not shift.
