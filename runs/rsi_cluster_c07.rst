@@ -13,9 +13,8 @@ ends that it could not meet: the ``scan_in`` paths of the stale constraints
 The repair of slew and capacitance reported 20 output ports with no slew
 limit, the slowest ``scan_out[20]`` at 5.4 ns at the port: the partitions'
 scan outputs run the die's length to the west edge with nothing to make
-repair put repeaters on them. The constraints give the output ports no slew
-limit, so from c11 on the flow holds them to the cells' own limit of 320 ps
-and repairs the design again before setup.
+repair put repeaters on them. From c11 the flow held the output ports to the
+cells' own limit of 320 ps, and the constraints now do so themselves.
 
 .. list-table::
    :header-rows: 1

@@ -25,6 +25,7 @@ if {$::channel > $channel_most} {
   utl::error FLW 2 "channel of $::channel um between partitions"
 }
 
+# west and east margins, and the strips under and above the row
 set ::edge_margin 10.368
 set ::south_strip $y_grid
 set ::north_strip 66.96
@@ -32,7 +33,7 @@ set ::north_strip 66.96
 set die_width [expr {2 * $::edge_margin + 7 * $::partition_pitch + $::partition_width}]
 set die_height [expr {$::south_strip + $::partition_height + $::north_strip}]
 
-# rows stop short of the die edge by one M5 and M4 track group
+# core inset
 set core_x 1.08
 set core_y 0.54
 

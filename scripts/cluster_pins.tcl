@@ -30,7 +30,7 @@ foreach bterm [$block getBTerms] {
   dict lappend ports_of [port_base [$bterm getName]] [$bterm getName]
 }
 
-# south: each engine port over its partition's pin
+# south: each engine port below its partition's pin
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "rsi_partition"} {

@@ -1,9 +1,3 @@
-# The constraints give the output ports no slew limit, so the scan and ring
-# returns that run the die's length to the west edge would get no repeaters:
-# hold them to the cells' own limit.
-set_max_transition 320 [all_outputs]
-repair_design
-
 # setup repair on the placed cells ahead of legalization; hold waits for the clock tree
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
