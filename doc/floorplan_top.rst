@@ -1,0 +1,322 @@
+Top
+---
+
+.. image:: images/rsi_cluster_placed.png
+   :width: 640
+
+The top, ``rsi_cluster``, is a die of 1,366.092 x 180.900 um. The eight
+partitions stand in one row along its south edge, and the link input stages,
+crossbar, repeaters and the top's own registers lie in a strip above them that
+spans the die. The picture shows the placed top: links in green, crossbar in
+yellow, repeaters in cyan, watermark table in magenta, configuration, TAP, BIST
+and resets in red, port buffers in dark green along the south edge.
+
+The layout flow is ``flow/rsi_cluster/config.mk`` with the ``cluster_*``
+scripts in ``scripts/``, and ``flow/cluster.mk`` holds its targets. Until the
+partition flow writes its own abstract, the top takes the partition's LEF and
+slow timing view from the partition's placed database
+(``scripts/cluster_partition_views.tcl``), so the figures of this section are
+estimates on that view.
+
+Outline
+~~~~~~~
+
+``scripts/cluster_floorplan.tcl`` derives the die from the partition's outline
+in its LEF. The partitions stand on a grid of 1.728 um in x and 8.64 um in y.
+These are the least common multiples of the site width (0.054 um) with the M5
+and M7 track pitches (0.048 and 0.064 um), and of the row height (0.27 um)
+with the M4 and M6 track pitches, so that the partitions' pins fall on the
+top's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size
+   * - partition
+     - 159.948 x 105.300 um
+   * - partition pitch, the next grid step above a 9 um channel
+     - 169.344 um (98 x 1.728)
+   * - channel between partitions
+     - 9.396 um
+   * - west and east margins
+     - 10.368 um each
+   * - die width, 2 x 10.368 + 7 x 169.344 + 159.948
+     - 1,366.092 um
+   * - south strip, port buffers
+     - 8.64 um
+   * - north strip
+     - 66.96 um
+   * - die height, 8.64 + 105.30 + 66.96
+     - 180.900 um
+
+The core is inset 1.08 um from the west and east edges and 0.54 um from the
+north and south edges, 245,262 um2 in 666 rows. The die is narrower than the
+planned 1,480 um because the partition came out at 160 um rather than 170 um.
+
+The north strip's height is set by the wires that cross the middle of the die.
+Every link feeds all eight crossbar outputs, so any vertical cut through the
+crossbar is crossed by all eight beats, 8 x 153 = 1,224 wires, whatever the
+order of links and outputs. With the platform's 25% routing margin the strip
+offers about 40 horizontal tracks per micrometre on M2, M4 and M6, so the
+crossing needs about 31 um of fully used height; 67 um leaves it at about half
+use, where global routing ends without overflow.
+
+Partitions
+~~~~~~~~~~
+
+``scripts/cluster_partitions.tcl`` finds the partitions by their master and
+places ``u_part0`` to ``u_part7`` from west to east, each unmirrored and fixed,
+at x = 10.368 + k x 169.344 um and y = 8.64 um. Unmirrored partitions put each
+one's ring output (east edge) across a channel from the next one's ring input
+(west edge).
+
+The channels keep rows 2.16 um clear of the partitions' sides and 1.08 um
+clear of their north edges (``MACRO_ROWS_HALO_X``, ``MACRO_ROWS_HALO_Y``),
+which leaves about 5 um of rows in each channel, with taps at both row ends.
+
+Pins
+~~~~
+
+``scripts/cluster_pins.tcl`` places every port. A port that matches no rule
+stops the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Placement
+   * - north
+     - ``row_*`` (1,240), ``clk``, ``rst_n``
+     - On M5 at 0.24 um pitch, 298 um centred on the die, link by link from
+       link 0 in the west; each link as ``row_valid``, ``row_ready``,
+       ``row_last``, ``row_picture``, ``row_line``, ``row_group``,
+       ``row_data``. ``clk`` and ``rst_n`` stand between links 3 and 4.
+   * - south
+     - ``srch_*`` (4,000)
+     - On M5, each straight below the pin of its partition that it serves,
+       ``srch_X[k x w + b]`` below pin ``srch_X[b]`` of ``u_partk``.
+   * - west
+     - ring, TAP, scan (111)
+     - On M4, evenly from the north corner down: ``ring_clk``,
+       ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``tck``, ``tms``,
+       ``tdi``, ``tdo``, ``trst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[31:0]``, ``scan_out[31:0]``.
+
+The core clock and reset are at the centre of the north edge rather than on
+the west edge, so that the core clock tree starts in the middle of its sinks
+and no partition is more than half the die from the reset synchronizer.
+
+North strip
+~~~~~~~~~~~
+
+The links and the crossbar are not fenced. The ``row_`` pins draw the link
+stages to the middle of the north edge, and the crossbar settles between the
+links and the repeaters.
+
+``scripts/cluster_place.tcl`` sets the fences. Each crossbar output's repeater
+stage stands in a fence 6.48 um wide halfway between the die's centre and the
+middle of its partition's north edge. The fence also holds the core reset's
+register for that partition, which the synchronizer at the centre drives. The
+fences of even outputs take the upper half of the strip and those of odd
+outputs the lower half, so that the buses spread over the strip's height; with
+all fences over the whole height, the repeaters gathered at the strip's foot,
+and global routing overflowed there (run c02).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Fence from x
+     - Half
+   * - 0
+     - 383.5 um
+     - upper
+   * - 1
+     - 468.1 um
+     - lower
+   * - 2
+     - 552.8 um
+     - upper
+   * - 3
+     - 637.5 um
+     - lower
+   * - 4
+     - 722.1 um
+     - upper
+   * - 5
+     - 806.8 um
+     - lower
+   * - 6
+     - 891.5 um
+     - upper
+   * - 7
+     - 976.2 um
+     - lower
+
+The BIST collector (``u_mbist``) is fenced into the upper 32.4 um of the
+channel between ``u_part3`` and ``u_part4``, at the die's centre. Its finish
+condition combines the done flags of all eight partitions in one cycle, and
+from the centre no partition is more than half the die away.
+
+Repair buffers join the group of the cell whose net they cut, and the
+legalizer would then pull them back into its fence, up to 220 um from where
+repair placed them. ``scripts/cluster_resize.tcl`` therefore removes every
+cell that repair added from the groups before detailed placement.
+
+Power grid
+~~~~~~~~~~
+
+``scripts/cluster_pdn.tcl`` builds one grid for VDD and VSS, with its pins on
+M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch for each net
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical straps in the strips and channels
+     - 0.120 um
+     - 5.4 um
+   * - M6
+     - horizontal straps in the strips
+     - 0.288 um
+     - 10.8 um
+   * - M7
+     - vertical straps over strips and partitions, VDD and VSS 0.256 um apart
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - horizontal bump mesh, VDD and VSS 1.0 um apart
+     - 1.6 um
+     - 5.2 um
+   * - M9
+     - vertical bump mesh, VDD and VSS 1.0 um apart
+     - 1.6 um
+     - 5.2 um
+
+The M7 straps drop onto the partitions' M6 supply pins wherever they cross
+them. The M6 to M7 vias are laid with a cut pitch of 0.34 x 0.08 um and the M8
+to M9 vias with 0.114 um, because the default via arrays break the deck's cut
+spacing there. The mesh straps are 1.6 um wide with 1.0 um between them, the
+spacing that the LEF asks between long wires of that width. With the M5
+straps at 10.8 um, the top's cells in the middle of the strip saw 1.6% of
+drop in their rails; at 5.4 um they see under 1% (run c13).
+
+The bumps lie on a 50 um grid centred on the die, 28 columns by 4 rows from
+(8.046, 15.450) um, VDD and VSS alternating in both directions, VDD at the
+south-west corner. Each bump is 16 um wide and feeds every M9 strap of its net
+that lies under it, 172 feed points for each net.
+``scripts/cluster_bumps.tcl`` writes them, with the placed view, as the
+sign-off configuration's ``power.sources`` (``build/rsi_cluster/bumps.toml``).
+
+The drop from the bumps is estimated by ``scripts/cluster_ir.tcl`` at a peak
+load: every register of the top toggling at 0.2 of its clock, each partition
+at 35 mW (about its own peak-load estimate, with 3 mW in each bank), 301 mW in
+all at 0.63 V. The kit gives M8 and M9 no resistance, so they are set to the
+extraction rules' 8.4 and 8.9 ohm per um of minimum-width wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - At the partitions' supply pins
+     - At the top's cells
+   * - VDD
+     - 0.64%
+     - 0.95%
+   * - VSS
+     - 0.55%
+     - 0.97%
+
+The top's share is 1.0%. At the partitions' pins the estimate reaches it at
+about 55 mW per partition, and at 80 mW it reads 1.45% and fails.
+
+Placement
+~~~~~~~~~
+
+Placement is timing-driven at the slow corner with the constraints' 5%
+derates and uncertainty, at a target density of 0.40, routability-driven
+towards 0.9 of the routing capacity. After the port buffers and the repair of
+slew and capacitance, ``scripts/cluster_resize.tcl`` repairs setup before
+legalization. Hold waits for the clock tree.
+
+Scan
+~~~~
+
+``scripts/cluster_scan_swap.tcl`` replaces every ``DFFHQNx*`` outside the TAP
+with the ``SDFHx*`` of the same drive and threshold, 6,338 flops. The TAP's
+113 flops, 9 of them with an asynchronous reset, stay plain.
+
+``scripts/cluster_scan.tcl`` stitches the 32 top chains after a first global
+placement. Chain k runs from ``scan_in[k]`` through a segment of top flops into
+chain k mod 4 of partition k / 4 and leaves that partition's ``scan_out`` at
+``scan_out[k]``. The top flops are sorted from west to east and cut into 32
+segments of 198 or 199, so that each segment lies towards its partition.
+Within a segment the core-clock flops come first, in stripes 4 um high from
+north to south and alternately west and east bound, and the ring-clock and
+TCK flops follow behind a lockup latch (``DLLx1``) clocked by the last flop
+before it; 10 latches in all. A synchronizer's second stage always follows its
+first. The partition's own chain begins with its lockup latch.
+
+The partition chains have 1,046 or 1,047 flops, so the 32 chains have 1,244
+to 1,246, within 0.1% of their mean. The chain list is
+``build/rsi_cluster/scan_chains.txt``, in the partition's format: ``chain k
+scan_in[k] scan_out[k] top flops N partition u_partP chain C``, then a line for
+each element, then the partition pin that the segment enters.
+
+The stitch reads the constraints again and writes them back to the flow,
+because the constraints set their scan exceptions only on scan ports that
+reach registers, and none did before the stitch.
+
+Checks
+~~~~~~
+
+``make cluster-checks`` holds the placed top to the floorplan
+(``scripts/cluster_checks.tcl``): every constraint query finds something,
+every endpoint has a setup or delay limit, the eight partitions are fixed,
+unturned and in one row within 10 um of the south edge with channels of at
+most 12 um, every port is on its edge and each engine port within one track of
+its partition's pin, routing stops at M7 and the mesh fills M8 and M9, SLVT
+cells are at most 28% of the top's, and each scan chain, traced in the layout
+from ``scan_in`` to ``scan_out``, holds the flops of its list and is within 2%
+of the mean length. ``make cluster-route-check`` routes the placed top
+globally, M2 to M7 with the platform's 25% margin, leaving out the core clock's
+unbuilt net, and fails on overflow. ``make cluster-ir`` fails above the 1.0%
+share. ``make cluster-early`` runs the sign-off command's early checks on the
+placed DEF.
+
+Results
+~~~~~~~
+
+Placement at the slow corner, ideal clocks, on the partition's view from its
+placed database (run c13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - worst setup slack
+     - -2.2 ps (one endpoint, ``u_part7/bist_start``)
+   * - worst hold slack
+     - +21.5 ps
+   * - global route overflow
+     - none; tightest gcell at 95%
+   * - the top's cells, taps left out
+     - 41,565 (5,769 um2), 18,592 of them port and repair buffers
+   * - taps
+     - 15,044
+   * - cells at synthesis
+     - 23,410 (6,451 registers)
+
+The early sign-off run passed its lock, placement (taps), exceptions,
+constrained and sdc checks on the placed top of ``runs/rsi_cluster_c01.rst``.
