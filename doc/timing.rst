@@ -226,19 +226,27 @@ figures below. They are estimates until the first placed timing of the top.
      - Clock
      - External delay
      - Derivation
-   * - ``rf_*`` inputs, ``bist_start``
+   * - ``rf_*`` inputs
      - ``clk``
      - 400
      - The repeater register stands about half way from the crossbar at the
        die's centre to the partition, so the farthest pin is about 350 um
-       from it: 100 + 245, rounded up. ``bist_start`` leaves one register
-       per partition in the BIST sequencer, placed alike.
-   * - ``rf_credit``, ``bist_done``, ``bist_fail``
+       from it: 100 + 245, rounded up.
+   * - ``rf_credit``
      - ``clk``
      - 400
      - The credit return register stands half way as well: 245 of wire and
-       30 of setup, rounded up. The BIST sequencer's result registers are
-       placed alike.
+       30 of setup, rounded up.
+   * - ``bist_start``
+     - ``clk``
+     - 600
+     - The BIST sequencer sits at the centre, up to 700 um from the farthest
+       partition's pin: 100 + 490, rounded up.
+   * - ``bist_done``, ``bist_fail``
+     - ``clk``
+     - 550
+     - To the sequencer's result registers at the centre: 490 of wire and
+       30 of setup, rounded up.
    * - ``rst_n``
      - ``clk``
      - 250

@@ -36,9 +36,15 @@ name = ["rst_n"]
 input_ns = [0.0, 0.25]
 
 [[timing.port]]
-name = ["rf_*", "bist_*"]
+name = ["rf_*"]
 input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.40]
+load_ff = 10
+
+[[timing.port]]
+name = ["bist_*"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.55]
 load_ff = 10
 
 [[timing.port]]

@@ -29,13 +29,19 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# north: refill beats from the repeaters, credit and bist to top registers
-set refill [get_ports {rf_valid rf_data rf_picture rf_line rf_group rf_watermark bist_start}]
+# north: refill beats from the repeaters and the credit back to them
+set refill [get_ports {rf_valid rf_data rf_picture rf_line rf_group rf_watermark}]
 set_input_delay {*}$core -max 400 $refill
 set_input_delay {*}$core -min 0 $refill
-set returns [get_ports {rf_credit bist_done bist_fail}]
-set_output_delay {*}$core -max 400 $returns
-set_output_delay {*}$core -min 0 $returns
+set_output_delay {*}$core -max 400 [get_ports rf_credit]
+set_output_delay {*}$core -min 0 [get_ports rf_credit]
+
+# north: bist, from and to the sequencer at the centre of the top
+set_input_delay {*}$core -max 600 [get_ports bist_start]
+set_input_delay {*}$core -min 0 [get_ports bist_start]
+set results [get_ports {bist_done bist_fail}]
+set_output_delay {*}$core -max 550 $results
+set_output_delay {*}$core -min 0 $results
 
 # south: engine requests and segments through the top's port buffers
 set requests [get_ports {srch_req_valid srch_req_cmd srch_req_x srch_req_y srch_req_picture srch_req_group srch_req_line}]
