@@ -2,7 +2,7 @@ REPO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(REPO_ROOT)/tools/tools.mk
 
 PARTITION_BUILD := $(REPO_ROOT)/build/rsi_partition
-PARTITION_THREADS ?= 4
+PARTITION_THREADS ?= 8
 PARTITION_UNITS = pkg partition refill_fifo prefetch write_queue read_port sram_bank aligner mbist \
   partition_config ring_node config_transfer sync clock_gate
 PARTITION_RTL = $(foreach unit,$(PARTITION_UNITS),$(REPO_ROOT)/rtl/rsi_$(unit).sv)
@@ -22,7 +22,8 @@ PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(PARTITION_RESULTS)/1_2_yosys.v -o $(PARTITION_RESULTS)/1_2_yosys.sdc
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-grt partition-route partition-final \
-  partition-checks partition-equivalence partition-ir partition-image check-floorplan ci-partition
+  partition-views partition-signoff partition-checks partition-equivalence partition-ir partition-image \
+  partition-routed-image check-floorplan ci-partition
 
 # synthesis
 partition-synth: $(PARTITION_BUILD)/synth.v
@@ -71,6 +72,34 @@ partition-final: partition-route
 	cp $(PARTITION_RESULTS)/6_final.def $(PARTITION_BUILD)/final.def
 	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_BUILD)/final.gds
 
+# views for the top: abstract, and one timing view and parasitics set a corner, each from its own session
+PARTITION_VIEWS = $(PARTITION_BUILD)/views
+PARTITION_HANDOFF = $(PARTITION_BUILD)/handoff
+PARTITION_VIEW_SDC = $(REPO_ROOT)/constraints/rsi_partition/views.sdc
+partition_view = cd $(PARTITION_VIEWS) && PARTITION_RESULTS=$(PARTITION_RESULTS) PARTITION_VIEWS=$(PARTITION_VIEWS) \
+  PARTITION_SDC=$(PARTITION_VIEW_SDC) PARTITION_VIEW_CORNER=$(1) \
+  $(call layout_script,$(REPO_ROOT)/scripts/partition_views.tcl,$(PARTITION_VIEWS)/$(1).log)
+
+partition-views: partition-final
+	rm -rf $(PARTITION_VIEWS) && mkdir -p $(PARTITION_VIEWS)
+	$(call partition_view,slow)
+	$(call partition_view,fast)
+	$(call partition_view,typical)
+	rm -rf $(PARTITION_HANDOFF) && mkdir -p $(PARTITION_HANDOFF)/sdc
+	cp $(PARTITION_BUILD)/final.gds $(PARTITION_HANDOFF)/rsi_partition.gds
+	cp $(PARTITION_BUILD)/final.def $(PARTITION_HANDOFF)/rsi_partition.def
+	cp $(PARTITION_RESULTS)/6_final.v $(PARTITION_HANDOFF)/rsi_partition.v
+	cp $(PARTITION_BUILD)/scan_chains.txt $(PARTITION_HANDOFF)/scan_chains.txt
+	cp $(PARTITION_VIEWS)/rsi_partition.lef $(PARTITION_VIEWS)/rsi_partition_*.lib $(PARTITION_VIEWS)/rsi_partition_*.spef \
+	  $(PARTITION_HANDOFF)/
+	cp $(addprefix $(REPO_ROOT)/constraints/rsi_partition/,common.sdc func.sdc capture.sdc shift.sdc bist.sdc) \
+	  $(PARTITION_HANDOFF)/sdc/
+
+# the whole sign-off run of the routed partition
+PARTITION_SIGNOFF_JOBS ?= 8
+partition-signoff: partition-final
+	cd $(REPO_ROOT) && signoff run signoff/rsi_partition.toml -j $(PARTITION_SIGNOFF_JOBS)
+
 # placed view, held to the flow's own checks
 $(PARTITION_BUILD)/placed.def: partition-place
 	cd $(PARTITION_BUILD) && PARTITION_RESULTS=$(PARTITION_RESULTS) PARTITION_BUILD=$(PARTITION_BUILD) \
@@ -107,10 +136,15 @@ partition-ir: partition-grt
 	  PARTITION_SDC=$(PARTITION_SDC) PARTITION_BUILD=$(PARTITION_BUILD) \
 	  $(call layout_script,$(REPO_ROOT)/scripts/partition_ir.tcl,$(PARTITION_BUILD)/ir.log)
 
-# picture of the placed partition for the documents
+# pictures of the placed and the routed partition for the documents
 partition-image: $(PARTITION_BUILD)/placed.def
-	cd $(PARTITION_BUILD) && QT_QPA_PLATFORM=offscreen PARTITION_BUILD=$(PARTITION_BUILD) \
+	cd $(PARTITION_BUILD) && QT_QPA_PLATFORM=offscreen PARTITION_LAYOUT=$(PARTITION_BUILD)/placed.def \
 	  PARTITION_IMAGE=$(REPO_ROOT)/doc/images/rsi_partition_placed.png \
 	  openroad -exit -no_init $(REPO_ROOT)/scripts/partition_image.tcl > image.log 2>&1
+
+partition-routed-image: partition-final
+	cd $(PARTITION_BUILD) && QT_QPA_PLATFORM=offscreen PARTITION_LAYOUT=$(PARTITION_BUILD)/final.def \
+	  PARTITION_IMAGE=$(REPO_ROOT)/doc/images/rsi_partition.png PARTITION_IMAGE_ROUTED=1 \
+	  openroad -exit -no_init $(REPO_ROOT)/scripts/partition_image.tcl > routed_image.log 2>&1
 
 ci-partition: partition-checks check-floorplan partition-equivalence

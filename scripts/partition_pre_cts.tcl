@@ -8,3 +8,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
   }
 }
+
+# trunk rule: double width and spacing on the clock layers
+create_ndr -name clock_trunk -width {M4:M6 *2} -spacing {M4:M6 *2}

@@ -6,5 +6,5 @@ if {![[lindex [all_clocks] 0] is_propagated]} {
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# clock nets are routed on M5 and above
-set_wire_rc -clock -layer M5
+# clock nets are routed on M4 and above
+set_wire_rc -clock -layers {M4 M5}

@@ -48,8 +48,15 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 
-# clock tree; margins are in ps, the unit of the libraries
+# clock tree: skew bounded, trunk rule set by the hook; margins are in ps, the unit of the libraries
+export CTS_ARGS = -max_skew 20 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PARTITION_SCRIPTS)/partition_pre_cts.tcl
 export POST_CTS_TCL = $(PARTITION_SCRIPTS)/partition_post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+export BANK_CLOCK_LEAD = 80
+
+# a few ps of hold are kept for the top's flat timing, which reads hold inside the block worse
+export HOLD_SLACK_MARGIN = 6
+
+# final report by corner
+export POST_FINAL_REPORT_TCL = $(PARTITION_SCRIPTS)/partition_final_report.tcl
