@@ -56,10 +56,10 @@ planned 1,480 um because the partition came out at 160 um rather than 170 um.
 
 The north strip's height is set by the wires that cross the middle of the die.
 Every link feeds all eight crossbar outputs, so any vertical cut through the
-crossbar is crossed by all eight beats, 8 x 153 = 1,224 wires, whatever the
+crossbar is crossed by all eight beats of 164 bits, 1,312 wires, whatever the
 order of links and outputs. With the platform's 25% routing margin the strip
 offers about 40 horizontal tracks per micrometre on M2, M4 and M6, so the
-crossing needs about 31 um of fully used height; 67 um leaves it at about half
+crossing needs about 33 um of fully used height; 67 um leaves it at about half
 use, where global routing ends without overflow.
 
 Partitions
@@ -98,7 +98,7 @@ stops the flow.
      - On M5, each straight below the pin of its partition that it serves,
        ``srch_X[k x w + b]`` below pin ``srch_X[b]`` of ``u_partk``.
    * - west
-     - ring, TAP, scan (111)
+     - ring, TAP, scan (109)
      - On M4, evenly from the north corner down: ``ring_clk``,
        ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``tck``, ``tms``,
        ``tdi``, ``tdo``, ``trst_n``, ``scan_en``, ``test_mode``,
@@ -318,5 +318,8 @@ placed database (run c13):
    * - cells at synthesis
      - 23,410 (6,451 registers)
 
-The early sign-off run passed its lock, placement (taps), exceptions,
-constrained and sdc checks on the placed top of ``runs/rsi_cluster_c01.rst``.
+The sign-off command's early run (``make cluster-early``, 11 minutes on four
+threads) passed its lock, placement (taps), exceptions, constrained and sdc
+checks on this layout, with ``SIGNOFF PARTIAL``. It judged no path into or out
+of the partitions, since the sign-off configuration's partition Liberty does
+not exist yet.

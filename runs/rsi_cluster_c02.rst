@@ -14,7 +14,7 @@ it:
 Of the 1,524 nets through those edges, 910 were driven by the buffers that
 timing-driven placement put on the links' fanout to the eight crossbar outputs
 and 157 by crossbar output registers. Every link feeds all eight outputs, so
-about 1,224 wires cross the middle of the die whatever the order, and the
+about 1,312 wires cross the middle of the die whatever the order, and the
 placer had packed them into the lower half of the strip, where the repeater
 cells gathered at the foot of their fences, next to the partitions' pins.
 
