@@ -336,12 +336,18 @@ the testbench's link drivers follow it.
 3. Step. After a step has been transferred, and reported, the source sends the
    entering group *g0+8* (of the old origin) the same way.
 4. A group's refill goes on through every line that completes meanwhile, until
-   it has sent every line below the picture's watermark. It may be interleaved
-   with live beats and with the refill of other groups on the same link.
-5. Duplicates are allowed. A refill that starts before its command's transfer
+   it has sent every line below the line that the live stream sends next for
+   that group. A line that is in progress when the command is reported is
+   waited for and then refilled, if its beat for the group went by before the
+   command. The refill may be interleaved with live beats and with the refill
+   of other groups on the same link.
+5. Before a load is reported to the source, the map entry of the core must
+   name the load's picture in the core domain (see Configuration transfer), and
+   it must keep naming it while the core searches the picture.
+6. Duplicates are allowed. A refill that starts before its command's transfer
    is outside the contract (its beats are dropped as outside the window and the
    group is not filled).
-6. A picture tag is reused only after no core searches the old picture, and
+7. A picture tag is reused only after no core searches the old picture, and
    only after the host has cleared the tag's watermark entry through
    ``WM_RESET``.
 
@@ -420,8 +426,10 @@ bank cycle.
 
 A dropped beat of picture *P* whose group is in the window and whose line is
 above *L0* + count(G) is a *skip*. It is counted in ``ERRORS`` only if
-*L0* + count(G) was not below *W* before the beat, that is when every completed
-line had already been written to the group. A skip during an unfinished refill
+*L0* + count(G) is not below the beat's own watermark, that is when every line
+that was complete when the beat was accepted had already been written to the
+group. The beat's own watermark is used, not *W*, because a load clears *W*
+while live beats of later lines may already be queued. A skip during an unfinished refill
 is legal and is not counted. The rule applies to lines past the window as
 well, so a line that the live stream leaves out is counted even when the group
 is full. A load does not clear ``ERRORS``.
@@ -587,7 +595,10 @@ A transfer starts after every write, after the ring domain leaves reset, and
 whenever the core domain reports that its copies are not loaded (after a core
 reset). Writes during a transfer start another one when it ends. The copies
 change at once, so the map and ``RANGE`` seen by the core domain jump from one
-complete setting to the next. Beats accepted before the new map reaches the
+complete setting to the next. A write is in the core-domain copy at most 16
+``ring_clk`` cycles after its data flit has left the node, so a host that
+waits that long after the flit returns on ``ring_out_`` knows the setting is in
+force. Beats accepted before the new map reaches the
 core domain keep their old target mask.
 
 TAP
