@@ -19,6 +19,7 @@ if [ $# -gt 0 ]; then
 fi
 
 if ! verilator --binary --timing -j 4 --build-jobs 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --top-module rsi_tb -Mdir "$build/obj" -o rsi_tb \
     "${rtl[@]}" "$cells" "${bench[@]}" > "$build/build.log" 2>&1; then
   tail -n 40 "$build/build.log"
