@@ -11,11 +11,28 @@ CLUSTER_RESULTS = $(CLUSTER_BUILD)/flow/results/asap7/rsi_cluster/base
 CLUSTER_LOGS = $(CLUSTER_BUILD)/flow/logs/asap7/rsi_cluster/base
 CLUSTER_REPORTS = $(CLUSTER_BUILD)/flow/reports/asap7/rsi_cluster/base
 
-# The partition's abstract and timing view come from its placed database
-# until the partition flow writes its own.
-CLUSTER_PARTITION_VIEWS ?= $(CLUSTER_BUILD)/partition
+# The partition's abstract and slow timing view are those that the partition
+# flow writes from its routed layout; where it has not yet, as in CI, which
+# places the partition only, they come from the partition's placed database.
+PARTITION_ABSTRACT = $(REPO_ROOT)/build/rsi_partition/views
 PARTITION_DB ?= $(REPO_ROOT)/build/rsi_partition/flow/results/asap7/rsi_partition/base/3_place.odb
 PARTITION_VIEWS_SDC = $(REPO_ROOT)/constraints/rsi_partition/views.sdc
+ifneq ($(wildcard $(PARTITION_ABSTRACT)/rsi_partition.lef),)
+CLUSTER_PARTITION_LEF ?= $(PARTITION_ABSTRACT)/rsi_partition.lef
+CLUSTER_PARTITION_LIB ?= $(PARTITION_ABSTRACT)/rsi_partition_slow.lib
+else
+CLUSTER_PARTITION_LEF ?= $(CLUSTER_BUILD)/partition/rsi_partition.lef
+CLUSTER_PARTITION_LIB ?= $(CLUSTER_BUILD)/partition/rsi_partition.lib
+endif
+CLUSTER_PARTITION = CLUSTER_PARTITION_LEF=$(CLUSTER_PARTITION_LEF) CLUSTER_PARTITION_LIB=$(CLUSTER_PARTITION_LIB)
+
+# a change of source for the views, even to older files, remakes the top
+$(CLUSTER_BUILD)/partition_source: FORCE
+	mkdir -p $(@D)
+	echo "$(CLUSTER_PARTITION_LEF) $(CLUSTER_PARTITION_LIB)" | cmp -s - $@ || \
+	  echo "$(CLUSTER_PARTITION_LEF) $(CLUSTER_PARTITION_LIB)" > $@
+
+FORCE:
 
 # the platform's list, and every flop without a scan twin but the TAP's
 CLUSTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
@@ -24,17 +41,17 @@ CLUSTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 CLUSTER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CLUSTER_CONFIG) WORK_HOME=$(CLUSTER_BUILD)/flow \
   REPO_ROOT=$(REPO_ROOT) CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_SDC=$(CLUSTER_SDC) \
-  CLUSTER_PARTITION_VIEWS=$(CLUSTER_PARTITION_VIEWS) \
+  $(CLUSTER_PARTITION) \
   NUM_CORES=$(CLUSTER_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(CLUSTER_DONT_USE)" \
   -o $(CLUSTER_RESULTS)/1_2_yosys.v -o $(CLUSTER_RESULTS)/1_2_yosys.sdc
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-export cluster-route-check cluster-ir \
+.PHONY: FORCE cluster-synth cluster-floorplan cluster-place cluster-cts cluster-export cluster-route-check cluster-ir \
   cluster-checks cluster-early cluster-image ci-cluster
 
 $(CLUSTER_BUILD)/partition/rsi_partition.lef $(CLUSTER_BUILD)/partition/rsi_partition.lib &: \
     $(PARTITION_DB) $(PARTITION_VIEWS_SDC) $(REPO_ROOT)/scripts/cluster_partition_views.tcl
 	mkdir -p $(CLUSTER_BUILD)/partition
-	cd $(CLUSTER_BUILD) && CLUSTER_PARTITION_VIEWS=$(CLUSTER_BUILD)/partition PARTITION_DB=$(PARTITION_DB) \
+	cd $(CLUSTER_BUILD) && VIEWS_DIR=$(CLUSTER_BUILD)/partition PARTITION_DB=$(PARTITION_DB) \
 	  PARTITION_VIEWS_SDC=$(PARTITION_VIEWS_SDC) \
 	  $(call layout_script,$(REPO_ROOT)/scripts/cluster_partition_views.tcl,$(CLUSTER_BUILD)/partition/views.log)
 
@@ -42,15 +59,15 @@ $(CLUSTER_BUILD)/partition/rsi_partition.lef $(CLUSTER_BUILD)/partition/rsi_part
 cluster-synth: $(CLUSTER_BUILD)/synth.v
 
 $(CLUSTER_BUILD)/synth.v: $(CLUSTER_RTL) $(CLUSTER_SDC) $(REPO_ROOT)/tools/synth_cluster.tcl \
-    $(CLUSTER_PARTITION_VIEWS)/rsi_partition.lib
+    $(CLUSTER_PARTITION_LIB) $(CLUSTER_BUILD)/partition_source
 	mkdir -p $(CLUSTER_BUILD)
-	$(call synthesize_cluster,$(CLUSTER_BUILD),$(CLUSTER_SDC),$(CLUSTER_THREADS),$(CLUSTER_PARTITION_VIEWS)/rsi_partition.lib,$(CLUSTER_RTL))
+	$(call synthesize_cluster,$(CLUSTER_BUILD),$(CLUSTER_SDC),$(CLUSTER_THREADS),$(CLUSTER_PARTITION_LIB),$(CLUSTER_RTL))
 
 # layout: the constraints source their neighbours by their own path, so the
 # flow reads them through a one-line file; hooks that the stock rules do not
 # track restart the flow from their stage
 $(CLUSTER_RESULTS)/1_synth.odb: $(CLUSTER_BUILD)/synth.v $(CLUSTER_SDC) $(CLUSTER_CONFIG) \
-    $(CLUSTER_PARTITION_VIEWS)/rsi_partition.lef
+    $(CLUSTER_PARTITION_LEF) $(CLUSTER_BUILD)/partition_source
 	mkdir -p $(CLUSTER_RESULTS)
 	cp $(CLUSTER_BUILD)/synth.v $(CLUSTER_RESULTS)/1_2_yosys.v
 	echo "source $(CLUSTER_SDC)" > $(CLUSTER_RESULTS)/1_2_yosys.sdc
@@ -71,13 +88,17 @@ cluster-floorplan: $(CLUSTER_RESULTS)/1_synth.odb $(CLUSTER_RESULTS)/hooks.floor
 cluster-place: cluster-floorplan $(CLUSTER_RESULTS)/hooks.place
 	$(CLUSTER_FLOW) place
 
+# the stock clock tree, until it is built against the partitions' latencies
+cluster-cts: cluster-place
+	$(CLUSTER_FLOW) cts
+
 # placed view, timing and a global route of the placed cells
 cluster-export: $(CLUSTER_BUILD)/placed.def
 
 $(CLUSTER_BUILD)/placed.def: cluster-place $(REPO_ROOT)/scripts/cluster_export.tcl \
     $(REPO_ROOT)/scripts/cluster_bumps.tcl
 	cd $(CLUSTER_BUILD) && CLUSTER_RESULTS=$(CLUSTER_RESULTS) CLUSTER_BUILD=$(CLUSTER_BUILD) \
-	  CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_PARTITION_VIEWS=$(CLUSTER_PARTITION_VIEWS) \
+	  CLUSTER_SDC=$(CLUSTER_SDC) $(CLUSTER_PARTITION) \
 	  $(call layout_script,$(REPO_ROOT)/scripts/cluster_export.tcl,$(CLUSTER_BUILD)/export.log)
 	grep -E '^(placed|bumps)' $(CLUSTER_BUILD)/export.log
 
@@ -91,19 +112,20 @@ PARTITION_SCAN_CHAIN_FILE ?= $(REPO_ROOT)/build/rsi_partition/scan_chains.txt
 
 cluster-checks: $(CLUSTER_BUILD)/placed.def $(REPO_ROOT)/scripts/cluster_checks.tcl
 	cd $(CLUSTER_BUILD) && CLUSTER_DB=$(CLUSTER_RESULTS)/3_place.odb CLUSTER_SDC=$(CLUSTER_SDC) \
-	  CLUSTER_PARTITION_VIEWS=$(CLUSTER_PARTITION_VIEWS) CLUSTER_CONFIG=$(CLUSTER_CONFIG) \
+	  $(CLUSTER_PARTITION) CLUSTER_CONFIG=$(CLUSTER_CONFIG) \
 	  SCAN_CHAIN_FILE=$(CLUSTER_BUILD)/scan_chains.txt PARTITION_SCAN_CHAIN_FILE=$(PARTITION_SCAN_CHAIN_FILE) \
 	  $(call layout_script,$(REPO_ROOT)/scripts/cluster_checks.tcl,$(CLUSTER_BUILD)/checks.log)
 	grep -E '^(check|scan chains)' $(CLUSTER_BUILD)/checks.log
 
 # static drop from the bumps at the peak load, with each partition at the
-# power of its own peak-load estimate
+# power of its own peak-load estimate. It is read behind the clock tree:
+# before it, each clock gate drives all its registers' clock pins alone, and
+# the drop gathers at the gates.
 PARTITION_POWER_MW ?= 35
 
-cluster-ir: $(CLUSTER_BUILD)/placed.def $(REPO_ROOT)/scripts/cluster_ir.tcl
-	cd $(CLUSTER_BUILD) && CLUSTER_RESULTS=$(CLUSTER_RESULTS) CLUSTER_BUILD=$(CLUSTER_BUILD) \
-	  CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_PARTITION_VIEWS=$(CLUSTER_PARTITION_VIEWS) \
-	  PARTITION_POWER_MW=$(PARTITION_POWER_MW) \
+cluster-ir: cluster-cts $(REPO_ROOT)/scripts/cluster_ir.tcl
+	cd $(CLUSTER_BUILD) && CLUSTER_DB=$(CLUSTER_RESULTS)/4_cts.odb CLUSTER_BUILD=$(CLUSTER_BUILD) \
+	  CLUSTER_SDC=$(CLUSTER_SDC) $(CLUSTER_PARTITION) PARTITION_POWER_MW=$(PARTITION_POWER_MW) \
 	  $(call layout_script,$(REPO_ROOT)/scripts/cluster_ir.tcl,$(CLUSTER_BUILD)/ir.log)
 	grep '^ir ' $(CLUSTER_BUILD)/ir.log
 
@@ -114,7 +136,7 @@ cluster-early: $(CLUSTER_BUILD)/placed.def
 # picture of the placed top
 cluster-image: $(CLUSTER_BUILD)/placed.def
 	cd $(CLUSTER_BUILD) && QT_QPA_PLATFORM=offscreen CLUSTER_BUILD=$(CLUSTER_BUILD) \
-	  CLUSTER_PARTITION_VIEWS=$(CLUSTER_PARTITION_VIEWS) \
+	  $(CLUSTER_PARTITION) \
 	  openroad -exit -no_init $(REPO_ROOT)/scripts/cluster_image.tcl > image.log 2>&1
 
 ci-cluster: cluster-checks cluster-route-check cluster-early

@@ -4,7 +4,7 @@ foreach vt {RVT LVT} {
     read_liberty $lib
   }
 }
-read_liberty $::env(CLUSTER_PARTITION_VIEWS)/rsi_partition.lib
+read_liberty $::env(CLUSTER_PARTITION_LIB)
 read_db $::env(CLUSTER_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -33,6 +33,6 @@ proc draw {output} {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $::env(CLUSTER_PARTITION_VIEWS)/rsi_partition.lef
+read_lef $::env(CLUSTER_PARTITION_LEF)
 read_def $build/placed.def
 gui::show "draw $build/rsi_cluster_placed.png" false

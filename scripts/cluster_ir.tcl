@@ -4,8 +4,8 @@ foreach vt {RVT LVT} {
     read_liberty $lib
   }
 }
-read_liberty $::env(CLUSTER_PARTITION_VIEWS)/rsi_partition.lib
-read_db $::env(CLUSTER_RESULTS)/3_place.odb
+read_liberty $::env(CLUSTER_PARTITION_LIB)
+read_db $::env(CLUSTER_DB)
 read_sdc $::env(CLUSTER_SDC)
 source $platform/setRC.tcl
 

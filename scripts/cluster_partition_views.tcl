@@ -1,7 +1,7 @@
 # the partition's abstract and slow timing view, from its placed database,
 # for the top until the partition flow writes its own
 set platform $::env(FLOW_HOME)/platforms/asap7
-set views $::env(CLUSTER_PARTITION_VIEWS)
+set views $::env(VIEWS_DIR)
 file mkdir $views
 
 foreach vt {RVT LVT SLVT} {

@@ -13,8 +13,8 @@ export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
 
 # partition abstract
-export ADDITIONAL_LEFS += $(CLUSTER_PARTITION_VIEWS)/rsi_partition.lef
-export ADDITIONAL_LIBS += $(CLUSTER_PARTITION_VIEWS)/rsi_partition.lib
+export ADDITIONAL_LEFS += $(CLUSTER_PARTITION_LEF)
+export ADDITIONAL_LIBS += $(CLUSTER_PARTITION_LIB)
 
 # floorplan: die from the partition's size, partitions, pins, scan flops, grid
 export PRE_FLOORPLAN_TCL = $(CLUSTER_SCRIPTS)/cluster_floorplan.tcl
@@ -32,7 +32,7 @@ export POST_RESIZE_TCL = $(CLUSTER_SCRIPTS)/cluster_resize.tcl
 export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export TNS_END_PERCENT = 100
 
 # scan: 32 chains, each a top segment ahead of one partition chain
