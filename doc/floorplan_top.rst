@@ -12,11 +12,13 @@ yellow, repeaters in cyan, watermark table in magenta, configuration, TAP, BIST
 and resets in red, port buffers in dark green along the south edge.
 
 The layout flow is ``flow/rsi_cluster/config.mk`` with the ``cluster_*``
-scripts in ``scripts/``, and ``flow/cluster.mk`` holds its targets. Until the
-partition flow writes its own abstract, the top takes the partition's LEF and
-slow timing view from the partition's placed database
-(``scripts/cluster_partition_views.tcl``), so the figures of this section are
-estimates on that view.
+scripts in ``scripts/``, and ``flow/cluster.mk`` holds its targets. The top
+takes the partition's LEF and slow timing view from those that the partition
+flow writes from its routed layout (``build/rsi_partition/views/``). Where they
+do not exist yet, as in CI, which places the partition only, it makes them
+from the partition's placed database (``scripts/cluster_partition_views.tcl``).
+The top's own wires are estimated throughout, so the figures of this section
+are estimates.
 
 Outline
 ~~~~~~~
@@ -220,9 +222,12 @@ sign-off configuration's ``power.sources`` (``build/rsi_cluster/bumps.toml``).
 
 The drop from the bumps is estimated by ``scripts/cluster_ir.tcl`` at a peak
 load: every register of the top toggling at 0.2 of its clock, each partition
-at 35 mW (about its own peak-load estimate, with 3 mW in each bank), 301 mW in
-all at 0.63 V. The kit gives M8 and M9 no resistance, so they are set to the
-extraction rules' 8.4 and 8.9 ohm per um of minimum-width wire.
+at 35 mW (about its own peak-load estimate, with 3 mW in each bank), 304 mW in
+all at 0.63 V. It is read behind the flow's stock clock tree, because before
+the tree each clock gate drives the clock pins of all its registers alone, and
+the estimate then shows the drop gathered at the gates (1.3% at the top's
+cells in run c14). The kit gives M8 and M9 no resistance, so they are set to
+the extraction rules' 8.4 and 8.9 ohm per um of minimum-width wire.
 
 .. list-table::
    :header-rows: 1
@@ -231,11 +236,11 @@ extraction rules' 8.4 and 8.9 ohm per um of minimum-width wire.
      - At the partitions' supply pins
      - At the top's cells
    * - VDD
-     - 0.64%
-     - 0.95%
+     - 0.65%
+     - 0.74%
    * - VSS
      - 0.55%
-     - 0.97%
+     - 0.81%
 
 The top's share is 1.0%. At the partitions' pins the estimate reaches it at
 about 55 mW per partition, and at 80 mW it reads 1.45% and fails.
@@ -245,7 +250,7 @@ Placement
 
 Placement is timing-driven at the slow corner with the constraints' 5%
 derates and uncertainty, at a target density of 0.40, routability-driven
-towards 0.9 of the routing capacity. After the port buffers and the repair of
+towards 0.85 of the routing capacity. After the port buffers and the repair of
 slew and capacitance, ``scripts/cluster_resize.tcl`` repairs setup before
 legalization. Hold waits for the clock tree.
 
@@ -297,8 +302,8 @@ placed DEF.
 Results
 ~~~~~~~
 
-Placement at the slow corner, ideal clocks, on the partition's view from its
-placed database (run c13):
+Placement at the slow corner, ideal clocks, on the partition flow's views of
+its routed layout (run c14):
 
 .. list-table::
    :header-rows: 1
@@ -306,20 +311,26 @@ placed database (run c13):
    * - Figure
      - Value
    * - worst setup slack
-     - -2.2 ps (one endpoint, ``u_part7/bist_start``)
+     - +73.8 ps
    * - worst hold slack
      - +21.5 ps
    * - global route overflow
-     - none; tightest gcell at 95%
+     - none; tightest gcell at 92%
    * - the top's cells, taps left out
-     - 41,565 (5,769 um2), 18,592 of them port and repair buffers
+     - 40,809 (5,591 um2), 17,667 of them port and repair buffers
    * - taps
      - 15,044
    * - cells at synthesis
-     - 23,410 (6,451 registers)
+     - 23,309 (6,451 registers)
 
 The sign-off command's early run (``make cluster-early``, 11 minutes on four
 threads) passed its lock, placement (taps), exceptions, constrained and sdc
-checks on this layout, with ``SIGNOFF PARTIAL``. It judged no path into or out
-of the partitions, since the sign-off configuration's partition Liberty does
-not exist yet.
+checks on the layout of run c13, with ``SIGNOFF PARTIAL``. It judged no path
+into or out of the partitions, because the sign-off configuration looks for the
+partition's views under ``build/rsi_partition/abstract/``, where none are.
+
+The flow goes on through the stock clock tree (``make cluster-cts``), which
+does not yet allow for the partitions' clock latencies: on c14 it gave the
+core clock 386 to 788 ps of latency, 402 ps of skew and 11,234 hold buffers,
+and its repair left -720 ps of setup. Building the tree against the
+partitions' latencies is the next step.

@@ -12,9 +12,10 @@ the top's standard cells and taps, partitions excluded.
 
 Runs c01 to c09 placed the top on a stand-in of the partition, an outline of
 166.08 x 111.24 um with its pins on the edges that the partition's pin plan
-gives them, spread along them from c02 on, and plain register arcs. From c10 on the top takes the
-partition's LEF and slow timing view from the partition's placed database.
-Every figure rests on that abstract and on estimated wires, so all are
+gives them, spread along them from c02 on, and plain register arcs. Runs c10
+to c13 took the partition's LEF and slow timing view from the partition's
+placed database, and c14 the views that the partition flow writes from its
+routed layout. The top's wires are estimated in every run, so all figures are
 estimates.
 
 .. list-table::
@@ -32,9 +33,10 @@ estimates.
    * - *c07 to c09: setup repair at placement*
      - c07 to c09
      - setup repair before legalization, output slew limit
-   * - *c10 to c13: the partition's own view*
-     - c10 to c13
-     - repair buffers out of the fences, M5 grid pitch; the present layout
+   * - *c10 to c14: the partition's own views*
+     - c10 to c14
+     - repair buffers out of the fences, M5 grid pitch, routability aim; the
+       present layout
    * - *Top checks on bad inputs*
      -
      - the top's checks on bad inputs

@@ -1,8 +1,9 @@
-c10 to c13: the partition's own view
-====================================
+c10 to c14: the partition's own views
+=====================================
 
-From c10 on the top takes the partition's LEF and slow timing view from the
-partition's placed database. The partition came out at 159.948 x 105.300 um,
+From c10 to c13 the top took the partition's LEF and slow timing view from
+the partition's placed database, and from c14 on the views that the partition
+flow writes from its routed layout. The partition came out at 159.948 x 105.300 um,
 so the die shrank to 1,366.092 x 180.900 um with channels of 9.396 um.
 
 The view's setup times are those of the partition's own input paths, and c10
@@ -76,6 +77,41 @@ The drop figures are the estimate of ``make cluster-ir``: 301 mW in all at
 35 mW. At the partitions' supply pins the drop is 0.64% on VDD and 0.55% on
 VSS. With 80 mW in each partition the same estimate read 1.45% and failed.
 
-Not checked: detailed routing, the clock tree, the fast corner, the
-partition's routed view, and the sign-off command's own drop analysis, which
-needs the workload's power.
+c14 took the partition flow's views of its routed layout, with the partition
+placed anew for its BIST budgets from the collector at the top's centre. The
+same settings then left one gcell edge over, at 678 um and 131 um; with the
+placer aiming at 0.85 of the routing capacity in place of 0.9, as the partition
+does, none was left. The drop estimate before the clock tree rose to 1.3% at
+the top's cells, all of it at the link stages' clock gates, which each drive
+153 clock pins alone until the tree is built. Behind the flow's stock tree it
+reads 0.74% and 0.81%, and the estimate is now read there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - c13
+     - c14
+   * - worst setup slack at placement
+     - -2.2 ps
+     - +73.8 ps
+   * - overflow, gcell edges
+     - 0
+     - 0
+   * - drop at the partitions' pins, VDD and VSS
+     - 0.64%, 0.55%
+     - 0.65%, 0.55%
+   * - drop at the top's cells, VDD and VSS
+     - 0.95%, 0.97% (before the tree)
+     - 0.74%, 0.81% (behind the stock tree)
+   * - the top's cells, taps left out
+     - 41,565
+     - 40,809
+
+The stock tree, which does not allow for the partitions' clock latencies,
+gave the core clock 386 to 788 ps of latency and 402 ps of skew, and 11,234
+hold buffers; setup after its repair was -720 ps.
+
+Not checked: detailed routing, a clock tree built against the partitions'
+latencies, the fast corner, and the sign-off command's own drop analysis,
+which needs the workload's power.

@@ -45,3 +45,5 @@ c12,cluster,placement,-4.1,-4.1,,,,,
 c12,cluster,global route,,,,1,,,
 c13,cluster,placement,-2.2,-2.2,,,,6208,41565
 c13,cluster,global route,,,,0,,,
+c14,cluster,placement,73.8,0,,,,6030,40809
+c14,cluster,global route,,,,0,,,
