@@ -8,8 +8,6 @@ CLUSTER_RTL = $(REPO_ROOT)/rtl/rsi_pkg.sv $(filter-out %/rsi_pkg.sv,$(wildcard $
 CLUSTER_SDC ?= $(REPO_ROOT)/constraints/rsi_cluster/flow.sdc
 CLUSTER_CONFIG = $(REPO_ROOT)/flow/rsi_cluster/config.mk
 CLUSTER_RESULTS = $(CLUSTER_BUILD)/flow/results/asap7/rsi_cluster/base
-CLUSTER_LOGS = $(CLUSTER_BUILD)/flow/logs/asap7/rsi_cluster/base
-CLUSTER_REPORTS = $(CLUSTER_BUILD)/flow/reports/asap7/rsi_cluster/base
 
 # The partition's abstract and slow timing view are those that the partition
 # flow writes from its routed layout; where it has not yet, as in CI, which
