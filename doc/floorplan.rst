@@ -8,8 +8,8 @@ values below are in ``runs/``.
 Partition
 ---------
 
-.. image:: images/rsi_partition_placed.png
-   :width: 640
+.. image:: images/rsi_partition.png
+   :width: 480
 
 The partition, ``rsi_partition``, is a die of 159.948 x 105.300 um with a core
 of 157.788 x 103.140 um (2,922 sites by 382 rows), 1.53:1. The eight banks
@@ -17,7 +17,9 @@ stand in one row across the middle of the core, and the logic lies in a north
 and a south band of about 28.6 um of rows each. The layout flow, its hooks and
 its settings are ``flow/rsi_partition/config.mk`` and the ``partition_*`` and
 ``scan_*`` scripts in ``scripts/``; ``make -f flow/partition.mk ci-partition``
-builds the partition through placement and checks it.
+builds the partition through placement and checks it, ``partition-final``
+takes it to the routed DEF and GDS, ``partition-views`` writes the hand-off
+views and ``partition-signoff`` runs the whole sign-off.
 
 Outline
 ~~~~~~~
@@ -48,8 +50,8 @@ cells, taps and macros over the core area on the routed layout:
    * - core at 54%
      - 16,240 um2, 157.8 x 103.0 um
 
-The layout reaches 52.8% at placement and 54.9% after the clock tree and
-global routing (table *Results*), within a point of the target.
+The layout reaches 52.8% at placement and 54.2% routed (table *Results*),
+within a point of the target.
 
 Bank row
 ~~~~~~~~
@@ -205,11 +207,13 @@ followed by one line per element in shift order: ``lockup NAME CLOCK`` or
      - 1,046
      - 3
 
-``scan_en`` reaches 4,186 flops and 23 clock gates through the buffer tree
-that placement builds on it.
+``scan_en`` reaches 4,186 flops and 23 clock gates through a tree of 191
+buffers and inverters that placement builds on it, at most 10 levels deep and
+64 loads on a driver. It has the 6 ns that a shift leaves after the tester's
+4 ns.
 
-Placement and clock tree
-~~~~~~~~~~~~~~~~~~~~~~~~
+Placement
+~~~~~~~~~
 
 Placement runs at the slow corner with the fast corner for hold, on the flow
 constraints ``constraints/rsi_partition/flow.sdc`` with their derates (5%, and
@@ -220,11 +224,34 @@ and routability-driven placement aims at 0.85 of the tracks, which keeps the
 south band's centre, where the rotation's wires cross, within the router's
 derated capacity.
 
-For the clock tree, ``scripts/partition_pre_cts.tcl`` takes the banks' clock
-pins off the clock net, so that the tree builder does not give them a tree of
-their own, and ``scripts/partition_post_cts.tcl`` hangs each bank on the
-nearest leaf of the register tree, reads the constraints with the tree built
-and repairs setup and hold. The tree's own timing repair is skipped.
+Clock tree
+~~~~~~~~~~
+
+The core clock reaches 4,102 sinks, 23 of them behind clock gates, and the
+ring clock 90. The tree builder works with a skew bound of 20 ps and prices
+clock wires with the resistance and capacitance of M4 and M5, the layers that
+the tree is routed on (``scripts/partition_timing.tcl``). Its trunk nets, all
+but the nets that drive registers, then take the rule ``clock_trunk``, of
+double width and spacing on M4 to M6; the leaf nets keep the default rule so
+that they reach the pins in the rows.
+
+The banks are not sinks of that tree. Their inputs ask 50 ps of hold at every
+corner, so ``scripts/partition_pre_cts.tcl`` takes their clock pins off the
+clock net, and after the tree is built ``scripts/partition_post_cts.tcl``
+clocks them ahead of the registers. Each bank pair gets a ``BUFx12f`` in the
+first row above the north mouth of its channel, about 3 um from both clock
+pins, fed from the nearest ungated tree net that the clock reaches
+``BANK_CLOCK_LEAD`` (80 ps) plus the buffer's delay before the registers'
+mean arrival at the slow corner. The banks are then clocked about 100 ps
+ahead of the registers at the slow corner and 55 ps at the fast corner. Their
+inputs meet hold with no buffer, and the write path gives up that much setup,
+which it has to spare. The read path gains it.
+
+The tree's own timing repair is skipped. The hook reads the constraints with
+the tree built, so that the port budgets count from the mean arrival of the
+tree, and repairs setup and hold with 6 ps of hold in hand, which the top's
+flat timing may use. Of the 2,098 hold buffers, 1,106 lead to a scan flop's
+``SI`` pin and 985 to a ``D`` pin.
 
 Results
 ~~~~~~~
@@ -237,57 +264,125 @@ Results
      - Placement
      - Global route
      - Routed
+     - Sign-off
    * - worst setup slack (slow corner)
-     - -50 ps or better
-     - +90 ps
-     - +43 ps
-     - +62 ps
+     - 0 or better
+     - +67 ps
+     - +44 ps
+     - +47 ps
+     - +59.5 ps
    * - total negative slack
-     - 
+     - 0
+     - 0
      - 0
      - 0
      - 0
    * - worst hold slack (fast corner)
+     - 0 or better
+     - +9 ps
      - 
-     - +6 ps
-     - +20 ps
-     - +11 ps
+     - +5 ps
+     - +4.4 ps
+   * - clock skew at the registers
+     - 
+     - 
+     - 
+     - 
+     - 27.5 ps
+   * - port registers from their mean arrival
+     - 50 ps or less
+     - 
+     - 
+     - 
+     - 14.3 ps
+   * - clock pin slew, typical corner
+     - 60 ps or less
+     - 
+     - 
+     - 
+     - 26.1 ps
    * - gcell edges over the router's capacity
      - 0
      - 
      - 0
      - 
-   * - router violations
+     - 
+   * - router and DRC violations
      - 0
      - 
      - 
+     - 0
      - 0
    * - utilization
      - 54%
      - 52.8%
-     - 54.9%
-     - 54.9%
+     - 
+     - 
+     - 54.2%
    * - cells, taps excluded
      - about 23,000
-     - 18,117
-     - 21,824
-     - 21,824
+     - 18,169
+     - 
+     - 20,287
+     - 20,287
    * - SLVT share of the cells
      - 28% or less
-     - 1.5%
-     - 1.0%
-     - 1.0%
-   * - static drop (estimate)
+     - 0.8%
+     - 
+     - 0.4%
+     - 
+   * - static drop at the workload's power
      - 1.4%
      - 
-     - 0.62%
      - 
+     - 
+     - 0.33%
 
-The figures at global route include the clock tree, 3,589 hold buffers (most
-of them at the bank inputs, which ask 50 ps of hold) and the repairs made with
-global-route parasitics. The routed figures come from the flow's final report
-with extracted parasitics; the clock tree is the one that the placement flow
-builds, and sign-off has not timed the routed layout yet.
+The figures are those of run r12 (``runs/rsi_partition_r12.rst``). Placement
+uses ideal clocks. The routed figures come from the flow's final report, which
+reads the extracted parasitics for each corner, and the last column from the
+whole sign-off run, which times every mode at the slow, typical and fast
+corners on its own extraction. Paths through the banks rest on their typical
+view with a doubled derate, so their figures are estimates. The drop at the
+peak load that the power grid is sized for is in *Power grid*.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make -f flow/partition.mk partition-views`` writes the views that the top
+reads into ``build/rsi_partition/views/`` and collects every hand-off view in
+``build/rsi_partition/handoff/``. Each timing view is written in a session
+that has only its corner loaded, since with several loaded every view takes
+the slow corner's clock-to-output. The views read
+``constraints/rsi_partition/views.sdc``, which leaves out the port drivers
+that would otherwise be counted into every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rsi_partition.gds``, ``rsi_partition.def``
+     - routed layout, cells as instances of the platform's GDS
+   * - ``rsi_partition.lef``
+     - abstract: outline, 731 signal pins on M4 and M5, M6 supply pins, every
+       layer up to M6 blocked
+   * - ``rsi_partition_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views at SS, TT and FF
+   * - ``rsi_partition.v``
+     - routed netlist, without taps and fill
+   * - ``rsi_partition_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - extracted parasitics; the kit has one set of rules, so the three are
+       equal
+   * - ``scan_chains.txt``
+     - chain list (see *Scan*)
+   * - ``sdc/``
+     - constraints by mode: ``func``, ``capture``, ``shift`` and ``bist``
+       with ``common.sdc``
+
+The clock latency that the top's tree is built against is 262 ps at the slow
+corner, 182 ps at the typical and 137 ps at the fast corner, the mean arrival
+at the registers.
 
 ``scripts/partition_checks.tcl`` holds the placed partition to its constraints
 (every query matches, every endpoint has a setup or delay limit), its macros

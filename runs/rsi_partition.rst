@@ -2,10 +2,13 @@ Partition runs
 ==============
 
 Each run takes the partition from synthesis through placement, the clock tree
-and global routing with the flow of ``flow/partition.mk``, four threads. The
-figures in ``runs.csv`` are read after detailed placement, after global
-routing and, where it was run, after detailed routing with extracted
-parasitics:
+and global routing with the flow of ``flow/partition.mk``, four threads up to
+r10 and eight from r11 on. The figures in ``runs.csv`` are read after
+detailed placement, after global routing and, where it was run, after
+detailed routing with extracted parasitics, from the flow's own reports. Rows
+of the stage ``sign-off`` come from the whole sign-off run on the routed
+layout, which extracts and times each mode and corner in a session of its
+own:
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +66,14 @@ parasitics:
    * - r10
      - r09 taken on through detailed routing and the final report
      - *r10: routed*
+   * - r11
+     - clock tree with the banks ahead of the registers, skew bound, trunk
+       rule, hold margin of 6 ps; whole sign-off run
+     - *r11: clock tree with the banks ahead of the registers*
+   * - r12
+     - r11 with the bank clock buffers renamed, on the constraints with the
+       new BIST budgets; whole sign-off run, recorded
+     - *r12: whole sign-off run*
 
 The checks' runs on bad inputs are in *Partition checks on bad inputs*, and
 the cell counts at other FIFO depths in *Refill FIFO depth and cell count*.

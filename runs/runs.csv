@@ -47,3 +47,9 @@ c13,cluster,placement,-2.2,-2.2,,,,6208,41565
 c13,cluster,global route,,,,0,,,
 c14,cluster,placement,73.8,0,,,,6030,40809
 c14,cluster,global route,,,,0,,,
+r11,partition,global route,42.9,0,10.3,0,,3187,20335
+r11,partition,routed,53.9,0,7.7,0,0,3187,20335
+r11,partition,sign-off,62.8,0,6.9,,0,3187,20335
+r12,partition,global route,43.8,0,,0,,3211,20287
+r12,partition,routed,47.1,0,5.4,0,0,3211,20287
+r12,partition,sign-off,59.5,0,4.4,,0,3211,20287
