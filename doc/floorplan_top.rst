@@ -323,9 +323,9 @@ its routed layout (run c14):
    * - cells at synthesis
      - 23,309 (6,451 registers)
 
-The sign-off command's early run (``make cluster-early``, 11 minutes on four
+The sign-off command's early run (``make cluster-early``, 10 minutes on four
 threads) passed its lock, placement (taps), exceptions, constrained and sdc
-checks on the layout of run c13, with ``SIGNOFF PARTIAL``. It judged no path
+checks on the layout of run c14, with ``SIGNOFF PARTIAL``. It judged no path
 into or out of the partitions, because the sign-off configuration looks for the
 partition's views under ``build/rsi_partition/abstract/``, where none are.
 
