@@ -133,6 +133,10 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC_FILE)
 estimate_parasitics -placement
+
+# The platform's list bars the delay cells with the other small cells; one of them stands in
+# for several buffers on a hold path.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
