@@ -72,7 +72,10 @@ synchronizer.
 Each reset must be held low for at least 16 cycles of its own clock
 (``trst_n``: any width), with that clock running, so that it reaches every
 register through its synchronizer and pipeline stages. A reset that is released
-earlier leaves the logic in an unknown state.
+earlier leaves the logic in an unknown state. At power-up, when the
+registers of both domains start unknown, ``ring_rst_n`` must have been low for
+16 ``ring_clk`` cycles before ``rst_n`` rises, so that the core domain never
+loads its configuration copy from an unreset ring domain.
 
 The *end of a core reset* is the first cycle after ``rst_n`` has risen in which
 the core-domain copies of the configuration have been loaded again from the
