@@ -50,7 +50,7 @@ cells, taps and macros over the core area on the routed layout:
    * - core at 54%
      - 16,240 um2, 157.8 x 103.0 um
 
-The layout reaches 52.8% at placement and 54.2% routed (table *Results*),
+The layout reaches 52.8% at placement and 53.8% routed (table *Results*),
 within a point of the target.
 
 Bank row
@@ -242,16 +242,20 @@ clocks them ahead of the registers. Each bank pair gets a ``BUFx12f`` in the
 first row above the north mouth of its channel, about 3 um from both clock
 pins, fed from the nearest ungated tree net that the clock reaches
 ``BANK_CLOCK_LEAD`` (80 ps) plus the buffer's delay before the registers'
-mean arrival at the slow corner. The banks are then clocked about 100 ps
-ahead of the registers at the slow corner and 55 ps at the fast corner. Their
+mean arrival at the slow corner. The nearest such net may be earlier still,
+so the banks are clocked 100 to 170 ps ahead of the registers at the slow
+corner and 60 to 85 ps at the fast corner (global-route estimate). Their
 inputs meet hold with no buffer, and the write path gives up that much setup,
 which it has to spare. The read path gains it.
 
 The tree's own timing repair is skipped. The hook reads the constraints with
 the tree built, so that the port budgets count from the mean arrival of the
 tree, and repairs setup and hold with 6 ps of hold in hand, which the top's
-flat timing may use. Of the 2,098 hold buffers, 1,106 lead to a scan flop's
-``SI`` pin and 985 to a ``D`` pin.
+flat timing may use. That repair may use the platform's delay cells
+(``HB1xp67`` to ``HB4xp67``), which its dont-use list bars with the other
+small cells. It adds 689 of them, and the repair after global routing 755
+buffers more. Of the 1,444 hold cells, 959 lead to a scan flop's ``SI`` pin
+and 480 to a ``D`` pin.
 
 Results
 ~~~~~~~
@@ -268,9 +272,9 @@ Results
    * - worst setup slack (slow corner)
      - 0 or better
      - +67 ps
-     - +44 ps
-     - +47 ps
-     - +59.5 ps
+     - +59 ps
+     - +74 ps
+     - +64.4 ps
    * - total negative slack
      - 0
      - 0
@@ -281,26 +285,26 @@ Results
      - 0 or better
      - +9 ps
      - 
-     - +5 ps
-     - +4.4 ps
+     - +6 ps
+     - +9.5 ps
    * - clock skew at the registers
      - 
      - 
      - 
      - 
-     - 27.5 ps
+     - 54.8 ps
    * - port registers from their mean arrival
      - 50 ps or less
      - 
      - 
      - 
-     - 14.3 ps
+     - 31.1 ps
    * - clock pin slew, typical corner
      - 60 ps or less
      - 
      - 
      - 
-     - 26.1 ps
+     - 28.4 ps
    * - gcell edges over the router's capacity
      - 0
      - 
@@ -318,18 +322,18 @@ Results
      - 52.8%
      - 
      - 
-     - 54.2%
+     - 53.8%
    * - cells, taps excluded
      - about 23,000
      - 18,169
      - 
-     - 20,287
-     - 20,287
+     - 19,480
+     - 19,480
    * - SLVT share of the cells
      - 28% or less
      - 0.8%
      - 
-     - 0.4%
+     - 0.3%
      - 
    * - static drop at the workload's power
      - 1.4%
@@ -338,7 +342,7 @@ Results
      - 
      - 0.33%
 
-The figures are those of run r12 (``runs/rsi_partition_r12.rst``). Placement
+The figures are those of run r13 (``runs/rsi_partition_r13.rst``). Placement
 uses ideal clocks. The routed figures come from the flow's final report, which
 reads the extracted parasitics for each corner, and the last column from the
 whole sign-off run, which times every mode at the slow, typical and fast
@@ -380,8 +384,8 @@ that would otherwise be counted into every arc.
      - constraints by mode: ``func``, ``capture``, ``shift`` and ``bist``
        with ``common.sdc``
 
-The clock latency that the top's tree is built against is 262 ps at the slow
-corner, 182 ps at the typical and 137 ps at the fast corner, the mean arrival
+The clock latency that the top's tree is built against is 314 ps at the slow
+corner, 216 ps at the typical and 161 ps at the fast corner, the mean arrival
 at the registers.
 
 ``scripts/partition_checks.tcl`` holds the placed partition to its constraints

@@ -74,6 +74,10 @@ own:
      - r11 with the bank clock buffers renamed, on the constraints with the
        new BIST budgets; whole sign-off run, recorded
      - *r12: whole sign-off run*
+   * - r13
+     - delay cells free for hold repair after the tree, prefetch unit's new
+       RTL; whole sign-off run, recorded, open on function checks alone
+     - *r13: delay cells for hold, sign-off open on function checks alone*
 
 The checks' runs on bad inputs are in *Partition checks on bad inputs*, and
 the cell counts at other FIFO depths in *Refill FIFO depth and cell count*.

@@ -83,8 +83,9 @@ behind the rotation's clock gate; the flow's own final report read +5.4 ps
 there. No signal wire runs above M6. Of the 2,098 hold buffers, 1,106 lead to
 a scan flop's ``SI`` pin and 985 to a ``D`` pin, none to a bank.
 
-The three failing checks judge the function, not the layout, and stand in
-``signoff/pending``:
+The three failing checks judge the function, not the layout. Rows for each
+went into ``signoff/pending``; those of ``gatesim`` left it again when the
+check passed after a testbench change (*r13*).
 
 * ``coverage``: the testbench leaves 30 of 166 branches unvisited, most of
   them in the BIST controller (``rtl/rsi_mbist.sv``).

@@ -53,3 +53,7 @@ r11,partition,sign-off,62.8,0,6.9,,0,3187,20335
 r12,partition,global route,43.8,0,,0,,3211,20287
 r12,partition,routed,47.1,0,5.4,0,0,3211,20287
 r12,partition,sign-off,59.5,0,4.4,,0,3211,20287
+r13,partition,placement,67.0,0,9.2,,,2979,18169
+r13,partition,global route,58.5,0,,0,,3131,19480
+r13,partition,routed,73.7,0,5.8,0,0,3131,19480
+r13,partition,sign-off,64.4,0,9.5,,0,3131,19480
