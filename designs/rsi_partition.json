@@ -64,7 +64,17 @@
     "inc": [],
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=tap_reset",
+      "+test=bist",
+      "+test=tap",
+      "+test=config",
+      "+test=window",
+      "+test=multicast",
+      "+test=refill"
     ]
   },
   "spec": "doc/interface.rst",
