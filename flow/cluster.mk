@@ -3,7 +3,7 @@ include $(REPO_ROOT)/tools/tools.mk
 include $(REPO_ROOT)/tools/cluster.mk
 
 CLUSTER_BUILD := $(REPO_ROOT)/build/rsi_cluster
-CLUSTER_THREADS ?= 4
+CLUSTER_THREADS ?= 8
 CLUSTER_RTL = $(REPO_ROOT)/rtl/rsi_pkg.sv $(filter-out %/rsi_pkg.sv,$(wildcard $(REPO_ROOT)/rtl/*.sv))
 CLUSTER_SDC ?= $(REPO_ROOT)/constraints/rsi_cluster/flow.sdc
 CLUSTER_CONFIG = $(REPO_ROOT)/flow/rsi_cluster/config.mk
@@ -15,14 +15,20 @@ CLUSTER_RESULTS = $(CLUSTER_BUILD)/flow/results/asap7/rsi_cluster/base
 PARTITION_ABSTRACT = $(REPO_ROOT)/build/rsi_partition/views
 PARTITION_DB ?= $(REPO_ROOT)/build/rsi_partition/flow/results/asap7/rsi_partition/base/3_place.odb
 PARTITION_VIEWS_SDC = $(REPO_ROOT)/constraints/rsi_partition/views.sdc
+# The placed-database views have the slow corner only, which then stands in
+# for the fast one too; they serve placement and CI, not the clock tree.
 ifneq ($(wildcard $(PARTITION_ABSTRACT)/rsi_partition.lef),)
 CLUSTER_PARTITION_LEF ?= $(PARTITION_ABSTRACT)/rsi_partition.lef
 CLUSTER_PARTITION_LIB ?= $(PARTITION_ABSTRACT)/rsi_partition_slow.lib
+CLUSTER_PARTITION_FAST_LIB ?= $(PARTITION_ABSTRACT)/rsi_partition_fast.lib
 else
 CLUSTER_PARTITION_LEF ?= $(CLUSTER_BUILD)/partition/rsi_partition.lef
 CLUSTER_PARTITION_LIB ?= $(CLUSTER_BUILD)/partition/rsi_partition.lib
+CLUSTER_PARTITION_FAST_LIB ?= $(CLUSTER_PARTITION_LIB)
 endif
-CLUSTER_PARTITION = CLUSTER_PARTITION_LEF=$(CLUSTER_PARTITION_LEF) CLUSTER_PARTITION_LIB=$(CLUSTER_PARTITION_LIB)
+CLUSTER_PARTITION_GDS ?= $(REPO_ROOT)/build/rsi_partition/final.gds
+CLUSTER_PARTITION = CLUSTER_PARTITION_LEF=$(CLUSTER_PARTITION_LEF) CLUSTER_PARTITION_LIB=$(CLUSTER_PARTITION_LIB) \
+  CLUSTER_PARTITION_FAST_LIB=$(CLUSTER_PARTITION_FAST_LIB)
 
 # a change of source for the views, even to older files, remakes the top
 $(CLUSTER_BUILD)/partition_source: FORCE
@@ -32,19 +38,23 @@ $(CLUSTER_BUILD)/partition_source: FORCE
 
 FORCE:
 
-# the platform's list, and every flop without a scan twin but the TAP's
-CLUSTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+# the platform's list, and every flop without a scan twin but the TAP's; the
+# layout frees the HB delay cells of the platform's *xp* group for hold repair,
+# each worth two or three plain buffers at the fast corner
+CLUSTER_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+  X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 # the netlist comes from synthesis, so the stock flow must never remake it
 CLUSTER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CLUSTER_CONFIG) WORK_HOME=$(CLUSTER_BUILD)/flow \
-  REPO_ROOT=$(REPO_ROOT) CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_SDC=$(CLUSTER_SDC) \
+  REPO_ROOT=$(REPO_ROOT) CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_PARTITION_GDS=$(CLUSTER_PARTITION_GDS) \
   $(CLUSTER_PARTITION) \
-  NUM_CORES=$(CLUSTER_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(CLUSTER_DONT_USE)" \
+  NUM_CORES=$(CLUSTER_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(CLUSTER_DONT_USE)" $(CLUSTER_LAYOUT_HOOKS) \
   -o $(CLUSTER_RESULTS)/1_2_yosys.v -o $(CLUSTER_RESULTS)/1_2_yosys.sdc
 
-.PHONY: FORCE cluster-synth cluster-floorplan cluster-place cluster-cts cluster-export cluster-route-check cluster-ir \
-  cluster-checks cluster-early cluster-image ci-cluster
+.PHONY: FORCE cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-final \
+  cluster-signoff cluster-export cluster-route-check cluster-ir cluster-checks cluster-early cluster-image \
+  cluster-routed-image ci-cluster
 
 $(CLUSTER_BUILD)/partition/rsi_partition.lef $(CLUSTER_BUILD)/partition/rsi_partition.lib &: \
     $(PARTITION_DB) $(PARTITION_VIEWS_SDC) $(REPO_ROOT)/scripts/cluster_partition_views.tcl
@@ -80,15 +90,46 @@ $(CLUSTER_RESULTS)/hooks.place: $(addprefix $(REPO_ROOT)/scripts/cluster_,place.
 	rm -f $(CLUSTER_RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@
 
+$(CLUSTER_RESULTS)/hooks.cts: $(addprefix $(REPO_ROOT)/scripts/cluster_,pre_cts.tcl post_cts.tcl timing.tcl) \
+    $(CLUSTER_PARTITION_FAST_LIB)
+	rm -f $(CLUSTER_RESULTS)/4_1_cts.odb
+	touch $@
+
 cluster-floorplan: $(CLUSTER_RESULTS)/1_synth.odb $(CLUSTER_RESULTS)/hooks.floorplan
 	$(CLUSTER_FLOW) floorplan
 
 cluster-place: cluster-floorplan $(CLUSTER_RESULTS)/hooks.place
 	$(CLUSTER_FLOW) place
 
-# the stock clock tree, until it is built against the partitions' latencies
-cluster-cts: cluster-place
+# The tree and everything after it need the partition's routed views with
+# their fast corner. While the partition flow rewrites them, the views folder
+# is briefly empty and the makefile would fall back to the placed-database
+# views, so the tree refuses those.
+cluster-cts: cluster-place $(CLUSTER_RESULTS)/hooks.cts
+	test "$(CLUSTER_PARTITION_LEF)" = "$(PARTITION_ABSTRACT)/rsi_partition.lef" || \
+	  { echo "the clock tree needs the partition's routed views in $(PARTITION_ABSTRACT)"; false; }
 	$(CLUSTER_FLOW) cts
+
+$(CLUSTER_RESULTS)/hooks.route: $(CLUSTER_ROUTE_HOOKS)
+	rm -f $(CLUSTER_RESULTS)/5_1_grt.odb
+	touch $@
+
+cluster-grt: cluster-cts $(CLUSTER_RESULTS)/hooks.route
+	$(CLUSTER_FLOW) grt
+
+cluster-route: cluster-grt
+	$(CLUSTER_FLOW) route
+
+# routed layout merged with the partitions' GDS, at the paths that sign-off reads
+cluster-final: cluster-route $(CLUSTER_PARTITION_GDS)
+	$(CLUSTER_FLOW) finish
+	cp $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_BUILD)/final.def
+	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_BUILD)/final.gds
+
+# the whole sign-off run of the routed top, after the partition's own
+CLUSTER_SIGNOFF_JOBS ?= 8
+cluster-signoff: cluster-final
+	cd $(REPO_ROOT) && signoff run signoff/rsi_cluster.toml -j $(CLUSTER_SIGNOFF_JOBS)
 
 # placed view, timing and a global route of the placed cells
 cluster-export: $(CLUSTER_BUILD)/placed.def
@@ -131,10 +172,15 @@ cluster-ir: cluster-cts $(REPO_ROOT)/scripts/cluster_ir.tcl
 cluster-early: $(CLUSTER_BUILD)/placed.def
 	cd $(REPO_ROOT) && signoff run signoff/rsi_cluster.toml -j $(CLUSTER_THREADS) --early $(CLUSTER_BUILD)/placed.def --out $(CLUSTER_BUILD)/early
 
-# picture of the placed top
+# pictures of the placed and the routed top
 cluster-image: $(CLUSTER_BUILD)/placed.def
-	cd $(CLUSTER_BUILD) && QT_QPA_PLATFORM=offscreen CLUSTER_BUILD=$(CLUSTER_BUILD) \
-	  $(CLUSTER_PARTITION) \
+	cd $(CLUSTER_BUILD) && QT_QPA_PLATFORM=offscreen CLUSTER_LAYOUT=$(CLUSTER_BUILD)/placed.def \
+	  CLUSTER_IMAGE=$(CLUSTER_BUILD)/rsi_cluster_placed.png $(CLUSTER_PARTITION) \
 	  openroad -exit -no_init $(REPO_ROOT)/scripts/cluster_image.tcl > image.log 2>&1
+
+cluster-routed-image: cluster-final
+	cd $(CLUSTER_BUILD) && QT_QPA_PLATFORM=offscreen CLUSTER_LAYOUT=$(CLUSTER_BUILD)/final.def \
+	  CLUSTER_IMAGE=$(REPO_ROOT)/doc/images/rsi_cluster.png CLUSTER_IMAGE_ROUTED=1 $(CLUSTER_PARTITION) \
+	  openroad -exit -no_init $(REPO_ROOT)/scripts/cluster_image.tcl > routed_image.log 2>&1
 
 ci-cluster: cluster-checks cluster-route-check cluster-early

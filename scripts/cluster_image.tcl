@@ -1,16 +1,25 @@
-# placed top: partitions, cells coloured by unit, M7 straps and pins
+# placed top: partitions, cells coloured by unit, M7 straps and pins;
+# routed top: the same with the signal wires of M4 to M7 and no supply
 set platform $::env(FLOW_HOME)/platforms/asap7
-set build $::env(CLUSTER_BUILD)
+set routed [info exists ::env(CLUSTER_IMAGE_ROUTED)]
 
-proc draw {output} {
+proc draw {output routed} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Layers/M7" visible true
-  gui::set_display_controls "Nets/Power" visible true
-  gui::set_display_controls "Nets/Ground" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Misc/Instances/Pins" visible true
-  gui::set_display_controls "Misc/Regions" visible true
+  if {$routed} {
+    foreach layer {M4 M5 M6 M7} {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+  } else {
+    gui::set_display_controls "Layers/M7" visible true
+    gui::set_display_controls "Nets/Power" visible true
+    gui::set_display_controls "Nets/Ground" visible true
+    gui::set_display_controls "Misc/Regions" visible true
+  }
 
   # Cells are too small to be drawn at this scale, so each unit is
   # highlighted: links, crossbar, repeaters, watermark table, configuration
@@ -34,5 +43,5 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $::env(CLUSTER_PARTITION_LEF)
-read_def $build/placed.def
-gui::show "draw $build/rsi_cluster_placed.png" false
+read_def $::env(CLUSTER_LAYOUT)
+gui::show "draw $::env(CLUSTER_IMAGE) $routed" false

@@ -7,14 +7,21 @@ CLUSTER_SCRIPTS = $(REPO_ROOT)/scripts
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(CLUSTER_BUILD)/synth.v
 export SDC_FILE = $(CLUSTER_SDC)
+export CLUSTER_SDC_FILE = $(CLUSTER_SDC)
 
-# libraries: slow corner, regular and low threshold as in synthesis
+# libraries: regular and low threshold as in synthesis; setup at the slow
+# corner, hold at the fast one, each with the partition's view of that corner
 export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CLUSTER_PARTITION_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CLUSTER_PARTITION_FAST_LIB)
+export LAYER_PARASITICS_FILE = $(CLUSTER_SCRIPTS)/cluster_timing.tcl
 
-# partition abstract
+# partition abstract and layout
 export ADDITIONAL_LEFS += $(CLUSTER_PARTITION_LEF)
 export ADDITIONAL_LIBS += $(CLUSTER_PARTITION_LIB)
+export ADDITIONAL_GDS += $(CLUSTER_PARTITION_GDS)
 
 # floorplan: die from the partition's size, partitions, pins, scan flops, grid
 export PRE_FLOORPLAN_TCL = $(CLUSTER_SCRIPTS)/cluster_floorplan.tcl
@@ -37,6 +44,14 @@ export TNS_END_PERCENT = 100
 
 # scan: 32 chains, each a top segment ahead of one partition chain
 export SCAN_CHAIN_FILE = $(CLUSTER_BUILD)/scan_chains.txt
+
+# clock tree: fences released, skew bounded, the partitions' insertion delay
+# from their views; port delays follow the tree before repair
+export PRE_CTS_TCL = $(CLUSTER_SCRIPTS)/cluster_pre_cts.tcl
+export CTS_ARGS = -max_skew 30 -apply_ndr half
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CLUSTER_SCRIPTS)/cluster_post_cts.tcl
+export HOLD_SLACK_MARGIN = 0
 
 # routing
 export MIN_ROUTING_LAYER = M2
