@@ -25,8 +25,10 @@ drives every port of the top.
      - Eight sources that keep to the source contract. Each picture streams
        its lines at its own period, and every load or step reported on a
        request channel starts the refill of the entering groups on the
-       picture's link, in the cycle after the transfer. Idle cycles carry
-       random data.
+       picture's link, in the cycle after the transfer. A refill goes on
+       until it has sent every line that the live stream has begun, so a line
+       in progress at the command is waited for and refilled. Idle cycles
+       carry random data.
    * - engines
      - Eight request drivers: scripted loads, steps and reads, optional reads
        in every cycle, and random values on the request pins while idle.
@@ -34,7 +36,12 @@ drives every port of the top.
      - Writes and reads registers over the ring with random stalls on
        ``ring_out_ready``, and matches every returning packet.
    * - TAP driver
-     - IR and DR scans, resets by TMS, and ``tck`` that can be stopped.
+     - IR and DR scans, with or without a rest in Pause-IR or Pause-DR, scans
+       that shift nothing, an IR scan that goes on into a DR scan without
+       Run-Test/Idle, resets by TMS, and ``tck`` that can be stopped in any
+       state. It follows the controller's state from ``tms``
+       and ``trst_n``, and ``tdo`` must be 0 at every rising edge of ``tck``
+       that follows a falling edge outside Shift-IR and Shift-DR.
    * - SRAM model
      - Replaces ``fakeram_256x64``. It writes plainly, logs every write with
        its time for the bank checker, and can hold one bit of one macro stuck.
@@ -43,7 +50,9 @@ drives every port of the top.
        after its read, with its data, row, clamp and empty flags, and every
        output of an idle engine must be 0. Every SRAM write must hold a word
        of the window. No ready may be high while ``rst_n`` is low. Ready-low
-       cycles and bank writes are counted against the beats written.
+       cycles and bank writes are counted against the beats written. A read
+       can carry the row, clamp and empty flags that its case states, which
+       are checked beside the model.
 
 The reference model (``rsi_model``) follows *Interface*. The top model keeps
 the map, the watermark table, the owners of the tags and ``STATUS``, and
@@ -55,6 +64,21 @@ model keeps a lower and an upper bound, and a read passes if its row lies
 between them. Reads issued at quiet points, after all traffic has drained,
 must match exactly. Every run ends with such a sweep and with a check of
 ``ERRORS`` and ``STATUS`` over the ring.
+
+The skip rule is modelled in its one reading: a skip counts when *L0* +
+count(G) is not below the beat's own watermark, past the window's last line as
+well. ``ERRORS`` is predicted exactly, except for beats that were in flight at
+a load, a step or a map change, each of which widens the range by one. A
+configuration write is taken to be in force 16 ``ring_clk`` cycles after its
+data flit returns on ``ring_out_``. From then on every read must use the new
+``RANGE`` and every beat the new map. The flit returns after it has left its
+node, so this is the specification's bound or looser by the flit's way to
+``ring_out_``. The defaults that a ring reset sends have no stated bound, and
+the model allows 400 cycles.
+
+Every reset is held low for 16 cycles of its own clock, the shortest time
+allowed. At power-up ``ring_rst_n`` is held low for 16 ``ring_clk`` cycles and
+released before ``rst_n`` rises.
 
 Runs
 ----
@@ -79,7 +103,8 @@ Runs
    * - ``core_reset``
      - A sticky ``STATUS`` bit. A core reset in mid-traffic with a load, a
        beat and reads waiting at the pins, which must be taken in the first
-       cycle after the reset ends. ``RANGE`` and the map kept through it.
+       cycle after the reset ends. ``RANGE`` and the map kept through it and
+       through a second reset of 16 cycles.
      - 
    * - ``ring_reset``
      - A ring reset with one packet in flight and one waiting for the first
@@ -93,7 +118,15 @@ Runs
      - 
    * - ``tap``
      - IDCODE from the first edge after ``trst_n``, BYPASS, six unlisted
-       codes that select BYPASS, and the BIST registers at rest.
+       codes that select BYPASS, and the BIST registers at rest. An
+       instruction in force from Update-IR straight into Capture-DR, scans
+       through Pause-IR and Pause-DR, and scans that shift nothing (the
+       captured 0101 selects BYPASS, ``MBIST_CTRL`` keeps its value). ``MBIST_CTRL`` written with ``tck`` stopped in
+       Update-DR, which must start BIST only at the edge that leaves it, with
+       the engines idle. A second rising edge of ``start`` during the run,
+       which must not lengthen it. ``start`` kept through Test-Logic-Reset by
+       TMS and through a core reset without starting BIST, and cleared by
+       ``trst_n``.
      - 
    * - ``bist``
      - BIST in mid-traffic on all 64 macros, reads clamped until the windows
@@ -102,15 +135,21 @@ Runs
      - 
    * - ``config``
      - Register reset values and widths, unknown addresses, read-only
-       registers and absent nodes. ``RANGE`` and the map changed under
-       traffic, a load of another picture while beats of the old one arrive,
-       a tag reused after ``WM_RESET``, and the three source errors.
+       registers and absent nodes. Every ``WM_RESET`` bit set with no map
+       entry enabled, which leaves ``STATUS`` at 0. ``RANGE`` and the map
+       changed under traffic, a load of another picture while beats of the
+       old one arrive, a tag reused after ``WM_RESET``, and the three source
+       errors.
      - 
    * - ``window``
      - A finished picture whose groups wrap past 255, read at every *x*.
-       ``RANGE`` of 30, 0 and 127. Nine steps, up to groups that the picture
+       ``RANGE`` of 30, 0 and 127, the last node's read from the cycle in
+       which it must be in force. Nine steps, up to groups that the picture
        does not have. The reserved command. A window below the watermark, one
-       ahead of the stream, and one never loaded.
+       ahead of the stream, and one never loaded. Reads in the cycle after a
+       step (groups filled to 10, 10, 10, 10 and 2 rows, so row 1 clamped), in
+       the cycle after a second step touching the entering group, and in the
+       cycle after a load, the last two empty.
      - 
    * - ``multicast``
      - One link feeding all eight partitions through loads and steps, and
@@ -120,13 +159,28 @@ Runs
      - The first refill beat in the cycle after a load's and a step's
        transfer. Lines completing during a refill with ``ERRORS`` predicted
        exactly. Duplicates and beats outside the window, which must take no
-       bank cycle. A real skip and a gap in one group.
+       bank cycle. A real skip, a gap in one group, and a line past the
+       window. A live line taken between a load and the first beat of its
+       refill, from four cycles before the load to two after, with
+       ``ERRORS`` unchanged. A written beat taken from seven cycles before a
+       load or a step to one after, so that it leaves the FIFO in the
+       command's cycle, with the new window's count of its group left at 0.
+       A load and a step while a line is half streamed, after which every
+       row below the watermark reads back unclamped.
      - 
 
 Each run prints ``BENCH PASS`` as its last line only if no check failed, and
-a watchdog ends a run that hangs. ``tests/run_bench.sh`` builds the testbench
-with the simulator and runs all eleven. Which review finding each run covers
-is listed in *Design review*.
+a watchdog ends a run that hangs. ``make sim`` (``tests/run_bench.sh``) runs
+all eleven in the team's simulator in four states, so an unknown output fails
+there as well. Which review finding each run covers is listed in *Design
+review*.
+
+Each counterexample of *Protocol models* is a case of a run. The skip after a
+load, the written beat beside a command and the refill that must wait for a
+line in progress are cases of ``refill``. The minima after a command are the
+reads after a step or a load in ``window``. The ready for a written beat is
+the burst against reads in every cycle in ``latency``. The map names the
+picture before every load that the link drivers hear of.
 
 Sign-off checks of function
 ---------------------------
@@ -152,7 +206,62 @@ The sign-off command runs the same testbench. Its function checks are:
 CI runs the design and bench checks, with mutants, on every landing. Coverage
 joins at RTL freeze. Equivalence of the netlists with the RTL is proved
 separately, and the clock-domain crossings are checked structurally by the
-sign-off command.
+sign-off command. At the partition level the command runs all eleven runs
+through the cluster and judges ``u_part0``.
+
+.. list-table:: Function checks on the RTL, ``signoff run CONFIG --only design,bench,coverage,mutants``
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``rsi_cluster``
+     - 751 of 751
+     - 317 of 319
+     - 27 of 30
+     - 18 of 20
+   * - ``rsi_partition``
+     - 481 of 481
+     - 165 of 166
+     - 27 of 30
+     - 20 of 20
+
+The branches left are the ``test_mode`` selects of the reset synchronizer and
+of the bank's capture register, which functional runs hold at 0. The eleven
+runs take about 9 s together in the sign-off command's simulator.
+
+Every mutant that survives changes nothing that a port shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - A bit of the bank's folded test-mode word inverted
+     - The folded word reaches the capture register only with ``test_mode``
+       = 1, for scan. Capture mode is not simulated.
+   * - The configuration's core copy loaded while the acknowledge is high
+       instead of low
+     - The copy is loaded one cycle later, and again with the same value
+       while the request stays high, far inside the 16-cycle bound.
+   * - The transfer's ``pending`` flag stuck at 1, or the loaded flag
+       inverted in its synchronizer to the ring domain
+     - Transfers follow each other without a break and carry unchanged
+       values. A core reset is still followed by a load, since a transfer is
+       always under way.
+   * - The write queue's third entry loaded whenever its second is occupied
+     - The third entry is then empty or leaving, and it becomes valid only
+       with a written beat, as without the change.
+   * - The link input stage's flag of a beat accepted in the last cycle kept
+       through reset
+     - It is loaded every cycle from the acceptance, which is 0 while
+       ``rst_n`` is low, and every reset lasts at least 16 cycles.
+   * - The prefetch unit's clamp stages of the local watermark not cleared by
+       a reset, a load or the end of BIST
+     - They are stale for three cycles after the clear, while every count is
+       still 0, so every read in those cycles is empty in any case.
 
 Own checks
 ----------
@@ -212,8 +321,13 @@ Not covered
 * Source errors other than the three in ``STATUS`` (a refill before its
   command was reported, a tag reused without ``WM_RESET``) are not
   reported by the block, and the testbench only keeps to the contract there.
-* Whether a beat whose line lies past the window's last line counts as a
-  skip is not settled by the specification. The testbench accepts either.
+* The 16-cycle bound on a configuration write is judged from the data
+  flit's return on ``ring_out_``. For a partition's ``RANGE`` the flit passes
+  the later nodes on the way, and for the map it passes all eight partition
+  nodes, so a slower transfer there would pass unseen by up to that many
+  hops. Only the last node's ``RANGE`` is read at the bound itself.
+* Beats in flight at a load, a step or a map change leave ``ERRORS`` a
+  range, not a value. The directed cases read ``ERRORS`` exactly instead.
 * No run reaches the saturation of ``ERRORS`` at 255.
 * ``tdo`` is unknown after power-up until the first falling edge of ``tck``,
   and the four-state check accepts that.
