@@ -29,10 +29,10 @@ lock:
 
 # function checks on the sources
 function-partition:
-	signoff run signoff/rsi_partition.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/function_partition
+	signoff run signoff/rsi_partition.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(CI_OUT)/function_partition
 
 function-cluster:
-	signoff run signoff/rsi_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/function_cluster
+	signoff run signoff/rsi_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_cluster
 
 # constraints and taps before routing
 early-partition: $(PARTITION_BUILD)/placed.def
