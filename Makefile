@@ -43,3 +43,11 @@ early-cluster: $(CLUSTER_BUILD)/synth.v
 
 ci:
 	scripts/ci.sh
+
+# every level from a clean checkout to GDS, the sign-off command on each, then the own checks;
+# the partition's whole run must exist before the top's, whose levels check reads it
+signoff:
+	$(MAKE) partition-views
+	$(MAKE) partition-signoff
+	$(MAKE) cluster-signoff
+	$(MAKE) checks
