@@ -33,9 +33,9 @@ model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "rsi_partition"
-lef = "build/rsi_partition/abstract/rsi_partition.lef"
+lef = "build/rsi_partition/views/rsi_partition.lef"
 gds = "build/rsi_partition/final.gds"
-lib = { slow = "build/rsi_partition/abstract/rsi_partition_slow.lib", typical = "build/rsi_partition/abstract/rsi_partition_typical.lib", fast = "build/rsi_partition/abstract/rsi_partition_fast.lib" }
+lib = { slow = "build/rsi_partition/views/rsi_partition_slow.lib", typical = "build/rsi_partition/views/rsi_partition_typical.lib", fast = "build/rsi_partition/views/rsi_partition_fast.lib" }
 
 # port budgets beyond the specification's
 [[timing.port]]
