@@ -13,12 +13,14 @@ and resets in red, port buffers in dark green along the south edge.
 
 The layout flow is ``flow/rsi_cluster/config.mk`` with the ``cluster_*``
 scripts in ``scripts/``, and ``flow/cluster.mk`` holds its targets. The top
-takes the partition's LEF and slow timing view from those that the partition
-flow writes from its routed layout (``build/rsi_partition/views/``). Where they
-do not exist yet, as in CI, which places the partition only, it makes them
-from the partition's placed database (``scripts/cluster_partition_views.tcl``).
-The top's own wires are estimated throughout, so the figures of this section
-are estimates.
+takes the partition's LEF and its slow and fast timing views from those that
+the partition flow writes from its routed layout
+(``build/rsi_partition/views/``), and the partition's GDS from
+``build/rsi_partition/final.gds``. Where the views do not exist yet, as in CI,
+which places the partition only, the flow makes a LEF and a slow view from the
+partition's placed database (``scripts/cluster_partition_views.tcl``) and goes
+no further than placement. Figures up to placement rest on estimated wires;
+those of the routed top on the flow's extraction.
 
 Outline
 ~~~~~~~
@@ -282,6 +284,69 @@ The stitch reads the constraints again and writes them back to the flow,
 because the constraints set their scan exceptions only on scan ports that
 reach registers, and none did before the stitch.
 
+Clock tree
+~~~~~~~~~~
+
+The fences are released before the tree (``scripts/cluster_pre_cts.tcl``),
+since clock, hold and repair buffers would otherwise be legalized into the
+fence of the cell whose net they cut. The tree is built with a skew bound of
+30 ps and with each partition's insertion delay from its timing view, which
+the tree builder counts at the partition's clock pin, so that the partitions'
+registers and the top's meet. Clock wires are estimated as M4 and M5
+(``scripts/cluster_timing.tcl``). ``scripts/cluster_post_cts.tcl`` then reads
+the constraints again with the tree built, so that the port delays count from
+the mean arrival at the top's registers, and repairs setup and hold at both
+corners with no hold margin and 5 ps of setup margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Latency at the slow corner
+     - Skew of the tree
+   * - ``clk``, the top's registers
+     - 883 ps on average
+     - 20 ps, gated branches aside
+   * - ``clk``, partitions' clock pins
+     - 515 to 527 ps
+     - partitions' own insertion delay 333 to 341 ps
+   * - ``ring_clk``
+     - 802 to 896 ps
+     - 3 ps, gated branches aside
+   * - ``tck``
+     - 515 ps
+     - 1 ps
+
+The tree's length is set by the far partitions, whose clock pins lie 680 um
+from the die's clock pin. Port budgets count from the mean arrival, with 5%
+derates and no common clock path to win back, so on this tree a port path's
+early and late arrivals lie 40 to 90 ps apart. That sets most of the hold
+repair: about 3,000 endpoints miss hold without it, mostly the link registers
+behind the ``row_`` inputs and the ``srch_`` outputs. A port buffer that lacks
+hold is first swapped for one of the platform's delay cells
+(``HB1xp67`` to ``HB4xp67``) where setup keeps 30 ps; these cells are freed for
+the layout alone, and hold repair uses them too.
+
+Routing and GDS
+~~~~~~~~~~~~~~~
+
+.. image:: images/rsi_cluster.png
+   :width: 640
+
+Signals are routed on M2 to M7 and clocks on M4 to M7, with the upper half of
+the tree's levels on a non-default rule of the tree builder. The layout tool's
+own cures against crosstalk are turned off (``tools/``), since no sign-off
+limit asks for them and they took some 16,000 buffers on nets over the
+partitions. After detailed routing, setup and hold are repaired once more on
+the extracted routes at both corners. The rows are filled with the platform's
+filler cells, and the GDS merges the top's cells with the partition's own
+GDS, placed eight times.
+
+``make cluster-final`` writes ``build/rsi_cluster/final.def`` and
+``final.gds``, which the sign-off configuration reads, in about five minutes
+from synthesis. ``make cluster-routed-image`` draws the picture above: signal
+wires of M4 to M7, units highlighted as in the placed picture.
+
 Checks
 ~~~~~~
 
@@ -323,14 +388,31 @@ its routed layout (run c14):
    * - cells at synthesis
      - 23,309 (6,451 registers)
 
+Routed top, run c22, with the flow's extraction in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - worst setup slack, slow corner
+     - +5.0 ps
+   * - worst hold slack, fast and slow corner
+     - +8.7 ps, +30.0 ps
+   * - detailed routing violations
+     - none
+   * - the top's cells, taps and fill left out
+     - 56,642 (6,666 um2), 18,558 of them hold cells
+   * - filler cells
+     - 366,128
+
 The sign-off command's early run (``make cluster-early``, 10 minutes on four
 threads) passed its lock, placement (taps), exceptions, constrained and sdc
 checks on the layout of run c14, with ``SIGNOFF PARTIAL``. It judged no path
 into or out of the partitions, because the sign-off configuration looks for the
 partition's views under ``build/rsi_partition/abstract/``, where none are.
 
-The flow goes on through the stock clock tree (``make cluster-cts``), which
-does not yet allow for the partitions' clock latencies: on c14 it gave the
-core clock 386 to 788 ps of latency, 402 ps of skew and 11,234 hold buffers,
-and its repair left -720 ps of setup. Building the tree against the
-partitions' latencies is the next step.
+The stock tree, which c14 had built with the constraints of placement, gave
+the core clock 386 to 788 ps of latency, 11,234 hold buffers and -720 ps of
+setup. The whole sign-off run of the routed top is recorded in
+*Top sign-off*.

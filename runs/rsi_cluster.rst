@@ -1,21 +1,29 @@
 Top runs
 ========
 
-Each run takes the top from synthesis through placement with the flow of
-``flow/cluster.mk``, four threads, and then routes the placed cells globally
-(``make cluster-route-check``). The core clock's net is left out of that
-route, since its tree is not built yet. The figures in ``runs.csv`` are read
-after detailed placement and after that global route, with the column meanings
-of *Partition runs*, except that the top has no hold figure yet: at placement
-its clocks are ideal and the slow corner alone is loaded. ``area_um2`` counts
-the top's standard cells and taps, partitions excluded.
+Runs c01 to c14 take the top from synthesis through placement with the flow
+of ``flow/cluster.mk``, four threads, and then route the placed cells
+globally (``make cluster-route-check``). The core clock's net is left out of
+that route, since its tree is not built yet. Their figures in ``runs.csv`` are
+read after detailed placement and after that global route, with the column
+meanings of *Partition runs*, except that they have no hold figure: at
+placement the clocks are ideal and the slow corner alone is loaded.
+``area_um2`` counts the top's standard cells and taps, partitions excluded.
+
+From c15 on each run goes from synthesis to GDS (``make cluster-final``) on
+eight threads, with the built tree and both corners from the tree on. Rows of
+the stage ``global route`` then come from the flow's global routing after its
+repair, whose overflow counts the gcell edges over the platform's derated
+capacity after the first route, each with free tracks left; rows of the stage
+``route`` come from the routed layout with the flow's extraction, read in the
+functional mode.
 
 Runs c01 to c09 placed the top on a stand-in of the partition, an outline of
 166.08 x 111.24 um with its pins on the edges that the partition's pin plan
 gives them, spread along them from c02 on, and plain register arcs. Runs c10
 to c13 took the partition's LEF and slow timing view from the partition's
 placed database, and c14 the views that the partition flow writes from its
-routed layout. The top's wires are estimated in every run, so all figures are
+routed layout. Up to c14 the top's wires are estimated, so those figures are
 estimates.
 
 .. list-table::
@@ -35,8 +43,12 @@ estimates.
      - setup repair before legalization, output slew limit
    * - *c10 to c14: the partition's own views*
      - c10 to c14
-     - repair buffers out of the fences, M5 grid pitch, routability aim; the
-       present layout
+     - repair buffers out of the fences, M5 grid pitch, routability aim
+   * - *c15 to c22: clock tree, routing and GDS*
+     - c15 to c22
+     - tree against the partitions' latency, fences released before it, no
+       crosstalk cures, delay cells for hold, repair on the extracted routes;
+       the present layout
    * - *Top checks on bad inputs*
      -
      - the top's checks on bad inputs

@@ -57,3 +57,13 @@ r13,partition,placement,67.0,0,9.2,,,2979,18169
 r13,partition,global route,58.5,0,,0,,3131,19480
 r13,partition,routed,73.7,0,5.8,0,0,3131,19480
 r13,partition,sign-off,64.4,0,9.5,,0,3131,19480
+c15,cluster,global route,4.3,0,9.6,5,,,
+c16,cluster,global route,-26.8,,2.7,10,,,
+c17,cluster,global route,-17.6,,3.5,,,,
+c17,cluster,route,-9.5,-269.2,5.9,,0,6828,52199
+c18,cluster,route,0.7,0,10.5,,0,,
+c19,cluster,global route,-5.9,,1.5,13,,,
+c19,cluster,route,1.1,0,10.5,,0,7054,56130
+c20,cluster,route,1.1,0,10.5,,0,,
+c22,cluster,global route,-14.5,,,9,,,
+c22,cluster,route,5.0,0,8.7,,0,7105,56642

@@ -53,6 +53,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CLUSTER_SCRIPTS)/cluster_post_cts.tcl
 export HOLD_SLACK_MARGIN = 0
 
+# sign-off's extraction reads the link inputs a few ps worse than the flow's
+export SETUP_SLACK_MARGIN = 5
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
