@@ -49,6 +49,10 @@ estimates.
      - tree against the partitions' latency, fences released before it, no
        crosstalk cures, delay cells for hold, repair on the extracted routes;
        the present layout
+   * - *Top sign-off*
+     - c19, c22
+     - sign-off of the routed top in two parts; pending rows for the
+       partitions' scan inputs and the gate-level assertion
    * - *Top checks on bad inputs*
      -
      - the top's checks on bad inputs
