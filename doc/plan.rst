@@ -370,9 +370,10 @@ rate. Each entry costs 164 flip-flops and its share of the head multiplexer,
 about 76 um2 of cells or 141 um2 of core at 54%. Going from 8 to 16 entries
 grows the partition's core by about 7%, and going to 4 shrinks it by about 3%,
 which makes the depth the parameter that moves the partition's size most. The
-routed layouts keep the depth at 8: with the top's own 40,809 placed cells the
-cluster places about 196,600, against the 200,000 of the requirements (run
-record *Refill FIFO depth and cell count*).
+routed layouts keep the depth at 8: with the top's own 56,642 placed cells the
+cluster places 212,482, against the 200,000 of the requirements, and a deeper
+FIFO would only widen the gap (run record *Refill FIFO depth and cell
+count*).
 
 Sizes
 -----

@@ -101,10 +101,10 @@ Decision
 r13, routed and signed off with the designed clock tree, placed 19,480 cells
 at depth 8 (taps excluded): the tree removed 2,145 hold buffers. By the same
 per-entry step, depth 16 would place about 22,200 and come nearest 23,000 for
-one partition. The top, however, placed 40,809 cells (c14) against its
-estimate of 16,000, mostly repair buffers on the long crossbar and port wires.
-At depth 8 the cluster places about 8 x 19,480 + 40,809 = 196,600 cells, within
-2% of the 200,000 of the requirements, and depth 16 would take it to about
-218,000 with 1,300 more flip-flops in each partition that no throughput
+one partition. The top, however, placed 40,809 cells at c14 and 56,642 once
+routed at c22 (clock tree, hold cells and port buffers), against its estimate
+of 16,000. At depth 8 the cluster places 8 x 19,480 + 56,642 = 212,482 cells,
+6% over the 200,000 of the requirements, and depth 16 would take it to about
+234,000 with 1,300 more flip-flops in each partition that no throughput
 needs. The depth therefore stays at 8. The credit loop keeps a streaming link
 at full rate from depth 6 up (*Design plan*, section *Refill FIFO depth*).
