@@ -84,10 +84,28 @@ With the setup margin, every mode passes setup and hold at every corner:
      - +29.4 ps
 
 LVS traces the merged GDS, with the eight partition instances, to every pin.
-DRC runs on 530 windows of 10 um at the top, against 36 at the partition; at
-four jobs beside the timing it had finished 16 of them after 28 minutes, and
-was stopped. It needs a run of its own (``--only drc``), of about an hour at
-eight jobs.
+DRC runs on about 530 windows of 10 um at the top, against 36 at the
+partition, at 3 to 4 minutes a window. At four jobs beside the timing it had
+finished 20 of them after 30 minutes, and was stopped; the whole check needs
+some four hours at eight jobs. Those 20 windows, all in the middle of the
+strip, hold 77 markers of rules that stock blocks do not break, on ordinary
+logic cells and fill, whose cause is not yet found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Markers
+   * - ``GCUT.AUX.1``
+     - 34
+   * - ``M4.W.5``
+     - 22
+   * - ``M2.A.1``
+     - 5
+   * - ``M5.W.5``
+     - 4
+   * - ``V1.M2.EN.2``
+     - 3
 
 ``equiv`` on c22, run again alone, fails on the same 32 partition ``scan_in``
 pins and on nothing else (5 of 6 items).
