@@ -69,3 +69,4 @@ c22,cluster,global route,-14.5,,,9,,,
 c22,cluster,route,5.0,0,8.7,,0,7105,56642
 r14,partition,sign-off,64.4,0,9.5,,0,3100,19480
 c22,cluster,sign-off,6.3,0,8.6,,,7105,56642
+r15,partition,sign-off,64.4,0,9.5,,0,3100,19480
