@@ -61,6 +61,9 @@ foreach instance $::env(FLAT_PARTITIONS) {
 }
 set_hierarchy_separator /
 
+# the layout's clock trees are built: port budgets then count from the registers' mean clock arrival, as at
+# sign-off, and every clock is propagated; the mean is over all registers of the flat netlist, partitions' too
+set ::clock_tree_built 1
 read_sdc $sdc
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
@@ -73,8 +76,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
+puts $annotation
 regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1

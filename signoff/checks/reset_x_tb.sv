@@ -11,9 +11,19 @@ module reset_x_tb;
   // a registered output may stay unknown until its reset has passed the synchronizer
   localparam real SETTLE = 8 * RING_PERIOD;
 
+  // scan_out is scan data, not a control output: in function it shows the last flop of its chain, which
+  // (like any data register) has no reset. It is judged at the end instead, once a shift longer than the
+  // longest chain (1,247 flops and latches in the layout) has filled every chain from scan_in.
+  localparam int SHIFT_CYCLES = 1400;
+  localparam int SHIFT_SAMPLES = 32;
+  bit                                shift_judged = 1'b0;
+  bit                                functional = 1'b1;
+
   logic                              clk = 1'b0;
-  logic                              ring_clk = 1'b0;
-  logic                              tck = 1'b0;
+  logic                              ring_free = 1'b0;
+  logic                              tck_free = 1'b0;
+  logic                              ring_clk;
+  logic                              tck;
   logic                              rst_n = 1'b0;
   logic                              ring_rst_n = 1'b0;
   logic                              trst_n = 1'b0;
@@ -75,15 +85,19 @@ module reset_x_tb;
 
   initial begin
     #1.7;
-    forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
+    forever #(RING_PERIOD / 2) ring_free = ~ring_free;
   end
 
   initial begin
     #4.1;
-    forever #(TCK_PERIOD / 2) tck = ~tck;
+    forever #(TCK_PERIOD / 2) tck_free = ~tck_free;
   end
 
-  always @(negedge tck) begin
+  // a shift pulses every domain with the core clock, as a tester does
+  assign ring_clk = functional ? ring_free : clk;
+  assign tck = functional ? tck_free : clk;
+
+  always @(negedge tck_free) begin
     tck_fell <= 1'b1;
   end
 
@@ -105,15 +119,16 @@ module reset_x_tb;
     bit settled;
     settled = $realtime >= SETTLE;
     samples++;
-    inspect("row_ready", row_ready, 1'b1);
-    inspect("srch_req_ready", srch_req_ready, 1'b1);
-    inspect("ring_in_ready", ring_in_ready, 1'b1);
-    inspect("srch_seg_valid", srch_seg_valid, settled);
-    inspect("srch_seg_clamped", srch_seg_clamped, settled);
-    inspect("srch_seg_empty", srch_seg_empty, settled);
-    inspect("ring_out_valid", ring_out_valid, settled);
-    inspect("scan_out", scan_out, settled);
-    inspect("tdo", tdo, tck_fell);
+    // control outputs in function; a shift moves unreset data through them
+    inspect("row_ready", row_ready, functional);
+    inspect("srch_req_ready", srch_req_ready, functional);
+    inspect("ring_in_ready", ring_in_ready, functional);
+    inspect("srch_seg_valid", srch_seg_valid, functional && settled);
+    inspect("srch_seg_clamped", srch_seg_clamped, functional && settled);
+    inspect("srch_seg_empty", srch_seg_empty, functional && settled);
+    inspect("ring_out_valid", ring_out_valid, functional && settled);
+    inspect("scan_out", scan_out, shift_judged);
+    inspect("tdo", tdo, functional && tck_fell);
   end
 
   always @(posedge clk) begin
@@ -237,6 +252,23 @@ module reset_x_tb;
     join
     tap_traffic();
     #500;
+
+    // a shift from known scan_in through every chain, then scan_out judged while the shift goes on
+    @(negedge clk);
+    functional = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_in = '0;
+    repeat (SHIFT_CYCLES) @(negedge clk);
+    shift_judged = 1'b1;
+    scan_in = '1;
+    repeat (SHIFT_SAMPLES) @(negedge clk);
+    #0.1 shift_judged = 1'b0;
+    for (int chain = 0; chain < TOP_CHAINS; chain++)
+      if ($isunknown(scan_out[chain]))
+        $display("UNKNOWN scan_out[%0d] after a shift of %0d cycles", chain, SHIFT_CYCLES + SHIFT_SAMPLES);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
 
     $display("RESET_X %0d samples, %0d segments, %0d ring flits", samples, segments, ring_flits);
     foreach (unknown_by_output[name])
