@@ -79,7 +79,18 @@ sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 puts $annotation
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+# a driver whose net has no load (a full adder's unused carry) has no parasitics to annotate: listed, not counted
+if {[regexp {Found (\d+) unannotated drivers\.\n((?: \S+\n)*)} $annotation -> found names]} {
+  set unannotated 0
+  foreach name $names {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne "" && [llength [get_pins -of_objects $net]] == 1} {
+      puts "NOTE $name drives no load"
+    } else {
+      incr unannotated
+    }
+  }
+}
 
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
