@@ -189,7 +189,10 @@ West edge: ring, TAP and test
      - 32, 32
      - in, out
      - Scan chains. In the RTL ``scan_out`` is held at 0; the chains are
-       stitched in the layout.
+       stitched in the layout. ``scan_in`` is read and ``scan_out`` is
+       strobed only while shifting (``scan_en`` at 1, 100 MHz). In function
+       ``scan_out`` shows the last register of its chain, which has no reset,
+       so its value is not defined there.
 
 Partition ports
 ---------------

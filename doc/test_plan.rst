@@ -283,7 +283,10 @@ netlists* and *Own checks on their bad inputs*.
        from unknown state with all three clocks running at unrelated phases.
        The readies must be known from the first cycle, the other control
        outputs once the resets have passed their synchronizers, and ``tdo``
-       from the first falling edge of ``tck``.
+       from the first falling edge of ``tck``. ``scan_out`` is scan data with
+       no defined value in function; it is judged at the end, after a shift
+       of 1,400 cycles with every domain on the core clock, and must then be
+       known on every chain.
      - link entries kept through reset
    * - scan shift
      - Shifts a pattern through every chain of the final netlists, the four
@@ -294,6 +297,13 @@ netlists* and *Own checks on their bad inputs*.
      - Times the top with all eight partitions flat, with both levels'
        netlists and parasitics, in every mode at SS and FF.
      - a 40 ps clock across two partitions
+   * - scan paths
+     - Proves, in every mode at 1 GHz under its constraints, that scan data
+       from ``scan_in`` reaches only scan inputs whose enable is held at 0
+       (through lockup latches), and that each ``scan_out`` is driven by one
+       chain end through buffers alone: the ground of the scan ports'
+       multicycle paths (*Timing*).
+     - a lockup latch that also feeds a register's data input
    * - targets
      - SLVT share at each level, chain balance (one flip-flop in the
        partition, 2% at the top), partition aspect ratio, channels and

@@ -333,6 +333,29 @@ Every exception in the files has its reason in a comment above it.
 No clock groups and no full false paths are used, so every path between
 clocks keeps a bound.
 
+Proof of the scan ports' multicycle paths
+-----------------------------------------
+
+The multicycle paths of the scan ports stand on two facts, which the check
+``scan-paths`` of ``make checks`` (``signoff/checks/scan_paths.tcl``) proves
+on the final netlists of both levels, in every mode at 1 GHz (partition:
+``func``, ``capture``, ``bist``; top: those and ``tap``), under that mode's
+constraints:
+
+- Every register that ``scan_in`` reaches, through lockup latches, takes it on
+  a scan input ``SI`` whose scan enable is 0 under the mode's case analysis. No
+  register of the function captures scan data in these modes, so the value and
+  timing of ``scan_in`` change nothing there. A latch or register that takes
+  scan data on any other pin fails the check.
+- Every ``scan_out`` bit has one start point, a chain end, and passes only
+  buffers and inverters. The port carries scan data alone, which is strobed
+  only while shifting at 100 MHz (*Interface*, top ports), so at speed it
+  keeps the shift's ten cycles.
+
+The check failed as it should on ``tests/cases/scan_paths``, where the lockup
+latch behind ``scan_in`` also feeds the data input of a register
+(``make checks-bad``).
+
 Crossings
 ---------
 

@@ -22,8 +22,8 @@ TOP_REPORT ?= $(SIGNOFF_BUILD)/rsi_cluster/report.json
 PARTITION_DEF ?= $(SIGNOFF_BUILD)/rsi_partition/layout/final.def
 TOP_DEF ?= $(SIGNOFF_BUILD)/rsi_cluster/layout/final.def
 
-CHECKS = reset-x reset-x-netlist scan-partition scan-cluster flat-timing targets bist
-BAD_CASES = bad-reset-x bad-scan bad-flat-timing bad-targets bad-bist
+CHECKS = reset-x reset-x-netlist scan-partition scan-cluster scan-paths flat-timing targets bist
+BAD_CASES = bad-reset-x bad-scan bad-scan-paths bad-flat-timing bad-targets bad-bist
 
 .PHONY: checks checks-bad $(addprefix check-,$(CHECKS) bist-synth) $(addprefix check-,$(BAD_CASES))
 
@@ -164,6 +164,33 @@ check-bad-flat-timing: $(foreach vt,RVT LVT SLVT,$(LIBERTY_COPIES)/asap7sc7p5t_S
 	  --command '$(call flat_session,func,SS,$(CHECKS_CASES)/flat_timing/top.v,$(CHECKS_CASES)/flat_timing/partition.v,\
 	    $(CHECKS_CASES)/flat_timing/top.spef,$(CHECKS_CASES)/flat_timing/partition.spef,u_part0 u_part1,\
 	    $(CHECKS_CASES)/flat_timing/top.sdc)'
+
+# the scan ports' multicycle paths: in every mode at 1 GHz, scan data reaches only scan inputs whose enable is 0,
+# and scan_out only chain ends (scan_paths.tcl)
+# $(call scan_paths_session,CHECK,TOP,NETLISTS,SDC)
+scan_paths_session = SCAN_CHECK=$(strip $(1)) SCAN_TOP=$(strip $(2)) SCAN_NETLISTS="$(strip $(3))" SCAN_SDC=$(strip $(4)) \
+  SCAN_LIBERTY="$(strip $(call flat_liberty,SS))" $(call check_timing,$(CHECKS_DIR)/scan_paths.tcl);
+SCAN_PATH_PARTITION_MODES = func capture bist
+SCAN_PATH_TOP_MODES = func capture bist tap
+
+check-scan-paths: $(foreach vt,RVT LVT SLVT,$(LIBERTY_COPIES)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+	rm -rf $(CHECKS_BUILD)/scan-paths $(CHECKS_RESULTS)/scan-paths.txt
+	$(RUN_CHECK) --results $(CHECKS_RESULTS)/scan-paths.txt --log $(CHECKS_BUILD)/scan-paths/timing.log \
+	  --folder $(CHECKS_ROOT) --own-verdicts \
+	  --expect $(foreach mode,$(SCAN_PATH_PARTITION_MODES),scan_paths_rsi_partition_$(mode)) \
+	    $(foreach mode,$(SCAN_PATH_TOP_MODES),scan_paths_rsi_cluster_$(mode)) \
+	  --command '$(foreach mode,$(SCAN_PATH_PARTITION_MODES),$(call scan_paths_session,scan_paths_rsi_partition_$(mode),\
+	    rsi_partition,$(PARTITION_FINAL_NETLIST),$(CHECKS_ROOT)/constraints/rsi_partition/$(mode).sdc)) \
+	    $(foreach mode,$(SCAN_PATH_TOP_MODES),$(call scan_paths_session,scan_paths_rsi_cluster_$(mode),\
+	    rsi_cluster,$(TOP_FINAL_NETLIST) $(PARTITION_FINAL_NETLIST),$(CHECKS_ROOT)/constraints/rsi_cluster/$(mode).sdc))'
+
+check-bad-scan-paths: $(foreach vt,RVT LVT SLVT,$(LIBERTY_COPIES)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+	rm -rf $(CHECKS_BUILD)/bad-scan-paths $(CHECKS_RESULTS)/bad-scan-paths.txt
+	$(RUN_CHECK) --bad "a lockup latch that also feeds a data input (tests/cases/scan_paths)" \
+	  --results $(CHECKS_RESULTS)/bad-scan-paths.txt --log $(CHECKS_BUILD)/bad-scan-paths/timing.log \
+	  --folder $(CHECKS_ROOT) --own-verdicts --expect scan_paths_bad \
+	  --command '$(call scan_paths_session,scan_paths_bad,scan_paths_bad,$(CHECKS_CASES)/scan_paths/scan_paths_bad.v,\
+	    $(CHECKS_CASES)/scan_paths/scan_paths_bad.sdc)'
 
 # targets that the sign-off command does not measure
 TARGET_CHECKS = slvt_rsi_partition slvt_rsi_cluster scan_balance_rsi_partition scan_balance_rsi_cluster \
