@@ -295,7 +295,11 @@ netlists* and *Own checks on their bad inputs*.
      - a skipped flip-flop and a crossed output
    * - flat timing
      - Times the top with all eight partitions flat, with both levels'
-       netlists and parasitics, in every mode at SS and FF.
+       netlists and parasitics, in every mode at SS and FF. Port budgets
+       count from the mean clock arrival of all registers of the flat
+       netlist, the partitions' included, where sign-off counts from the
+       top's registers alone. A driver whose net has no load is listed and
+       not counted as unannotated.
      - a 40 ps clock across two partitions
    * - scan paths
      - Proves, in every mode at 1 GHz under its constraints, that scan data
