@@ -78,6 +78,17 @@ own:
      - delay cells free for hold repair after the tree, prefetch unit's new
        RTL; whole sign-off run, recorded, open on function checks alone
      - *r13: delay cells for hold, sign-off open on function checks alone*
+   * - r14
+     - r13's layout, whole sign-off run, recorded, SIGNOFF PASS
+     - *r14: sign-off pass*
+   * - r15
+     - r13's layout judged on the RTL without assertions; whole sign-off
+       run, recorded, SIGNOFF PASS
+     - *r15: sign-off pass on the RTL without assertions*
+   * - r16
+     - r15 judged again for the top's levels check; SIGNOFF PASS, figures
+       equal to r15's
+     - *r16: sign-off pass repeated for the top's levels check*
 
 The checks' runs on bad inputs are in *Partition checks on bad inputs*, and
 the cell counts at other FIFO depths in *Refill FIFO depth and cell count*.
