@@ -1,11 +1,12 @@
 Top sign-off
 ============
 
-The routed top was judged in two parts, since the decks take most of a top's
-run: every check but ``drc`` and ``lvs`` on c19 (``signoff run
+The routed top was first judged in two parts, since the decks take most of a
+top's run: every check but ``drc`` and ``lvs`` on c19 (``signoff run
 signoff/rsi_cluster.toml -j 8 --only ...``, 55 minutes), then the decks,
 equivalence, placement, routing and slack on c22. The partition's whole run
-(r14) passed on the same partition GDS.
+(r14) passed on the same partition GDS. Then the whole run on c22 followed
+(*Whole run on c22*).
 
 Checks but the decks, on c19
 ----------------------------
@@ -84,12 +85,11 @@ With the setup margin, every mode passes setup and hold at every corner:
      - +29.4 ps
 
 LVS traces the merged GDS, with the eight partition instances, to every pin.
-DRC runs on about 530 windows of 10 um at the top, against 36 at the
-partition, at 3 to 4 minutes a window. At four jobs beside the timing it had
-finished 20 of them after 30 minutes, and was stopped; the whole check needs
-some four hours at eight jobs. Those 20 windows, all in the middle of the
-strip, hold 77 markers of rules that stock blocks do not break, on ordinary
-logic cells and fill, whose cause is not yet found:
+DRC runs on 521 windows of 10 um at the top (a fifth of the die), against 36
+at the partition, at 3 to 4 minutes a window. At four jobs beside the timing it
+had finished 20 of them after 30 minutes, and was stopped. Those 20 windows
+hold 77 markers of rules that stock blocks do not break, counted in the
+windows' raw reports:
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +109,90 @@ logic cells and fill, whose cause is not yet found:
 
 ``equiv`` on c22, run again alone, fails on the same 32 partition ``scan_in``
 pins and on nothing else (5 of 6 items).
+
+Those raw markers all lie on the windows' edges, where a window cuts a cell or
+a wire (a gate cut without its gate beside it, a via pad without its wire).
+The same rules show in the partition's own windows, whose run passed; the
+command does not judge them, and the whole run below shows none of them.
+
+Whole run on c22
+----------------
+
+``signoff run signoff/rsi_cluster.toml -j 8`` on c22, with the partition's
+passing run r16 beside it, took 2 hours 42 minutes (9,697 s):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 305 s
+   PASS  crossings    19 of 19 items passed, 398 s
+   PASS  bench        16 of 16 items passed, 752 s
+   PASS  coverage     3 of 3 items passed, 875 s
+   FAIL  gatesim      22 of 23 items passed, 1006 s
+           fail pending/*: nothing fails under the pending row rsi_cluster:gatesim: remove the row
+   OPEN  rtl          5 of 6 items passed, 1019 s
+           fail macros: 32 of 1904 macro inputs differ from the RTL: u_part7/scan_in[0], ... and 27 more
+   OPEN  equiv        5 of 6 items passed, 1031 s
+           fail macros: 32 of 1904 macro inputs differ from the synthesised netlist: (the same pins)
+   PASS  grid         7 of 7 items passed, 1098 s
+   PASS  power        5 of 5 items passed, 1406 s
+           note: each rsi_partition counts with the 53.84 mW of its own run
+   PASS  macros       7 of 7 items passed, 1439 s
+   PASS  parasitics   3 of 3 items passed, 1560 s
+   PASS  electrical   31 of 31 items passed, 1564 s
+   PASS  slack        105 of 105 items passed, 1566 s
+   PASS  corners      20 of 20 items passed, 1566 s
+   PASS  lvs          7 of 7 items passed, 1917 s
+   FAIL  ir           0 of 2 items passed, 2713 s
+           fail drop/VDD: 4.143 % (at most 1), 29 mV at u_part7 (1275.75, 59.217)
+           fail drop/VSS: 3.6709 % (at most 1), 25.7 mV at u_part7 (1275.75, 61.533)
+   PASS  routing      6 of 6 items passed, 4437 s
+   PASS  mutants      2 of 2 items passed, 5347 s
+   OPEN  drc          3 of 4 items passed, 9385 s
+           fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm' at (1213.57, 79.93)
+           in rsi_cluster, (1213.54, 79.93) in rsi_cluster, (705.53, 79.93) in rsi_cluster and 1 more
+   PASS  exceptions   3 of 3 items passed, 9674 s
+   FAIL  clocks       55 of 56 items passed, 9675 s
+           fail pending/*: nothing fails under the pending row rsi_cluster:clocks: remove the row
+   PASS  constrained  40 of 40 items passed, 9676 s
+   PASS  sdc          49 of 49 items passed, 9697 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row rsi_cluster:levels: remove the row
+   PASS  goals        3 of 3 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for rsi_cluster: run once with --record, and commit it
+   figures: ... die_area_um2=2.4713e+05 cell_area_um2=6666.3 wire_length_um=1.0045e+06
+   power_mw=455.21 period_ns=1 setup_slack_ns=0.006292 hold_slack_ns=0.008555
+   timed_endpoints=92101 exceptions=28 excepted_endpoints=2410
+   SIGNOFF FAIL rsi_cluster (not signed off): 22 passed; failed: gatesim, ir, clocks,
+   levels, record; open: equiv, rtl, drc; not applicable: frozen, antenna, rebuilt, faults
+
+What each miss is:
+
+- ``gatesim``, ``clocks`` and ``levels`` pass in full. They fail only on the
+  pending rows written before this run, which foresaw misses that did not
+  come: the gate-level runs pass now that the partition's assertions are out,
+  the port registers sit within the skew bound, and the levels check found the
+  partition's passing run r16 on the same GDS and RTL. The rows were removed.
+- ``record``: the top had no row in ``runs/signoff.csv`` yet.
+- ``ir``: the drop from the bumps is 4.14% on VDD and 3.67% on VSS against the
+  top's 1.0% share, at 455 mW: the top's cells and each partition at its own
+  run's 53.84 mW. The worst points are the partitions' M6 pins; the top's own
+  cells reach 1.51% (10.6 mV) in the south strip under ``u_part7``. Each
+  partition's 78 mA enters through some 285 M6-to-M7 vias. Feeding each bump
+  at five points along each of its straps under the pad, instead of one
+  point, read 3.70% (an ``--only ir`` run on a copy of the configuration, not
+  committed), so the grid sets the drop and not the feed model. The parted
+  runs on c19 had passed because no partition power was counted then (24.3 mW
+  in all). The fix is a stronger mesh and strap plan over the partitions;
+  whether 1.0% can be reached on the 50 um bump checkerboard at 1.84 W/mm2 is
+  open.
+- ``drc``: four markers of ``M4.S.2``, two in ``u_part4`` and two in
+  ``u_part7``, at the partition's own (17.79, 71.28) um. Inside the partition
+  the router ends a signal's M4 wire 28 nm from the M4 pad of a single-cut
+  ``VIA45`` in the SRAM grid's via column at x = 17.739 um, where the deck asks
+  40 nm. The partition's own run checks 36 of its 176 windows and did not draw
+  that one. The one rule run alone over the partition's whole GDS (KLayout, 14
+  s) finds 9 such pairs, all in that column, so every copy has them. The
+  partition's layout needs the fix: a keep-out around that via column or the
+  column's via changed.
+- ``equiv`` and ``rtl``: the 32 partition ``scan_in`` pins, as before.
