@@ -110,8 +110,10 @@ windows' raw reports:
 ``equiv`` on c22, run again alone, fails on the same 32 partition ``scan_in``
 pins and on nothing else (5 of 6 items).
 
-Those raw markers all lie on the windows' edges, where a window cuts a cell or
-a wire (a gate cut without its gate beside it, a via pad without its wire).
+Each of those raw markers that was traced against the whole GDS (in windows
+1, 5, 9, 13, 14, 17 and 21) lies on its window's edge, where the window cuts a
+cell or a wire: a gate cut whose gate fell outside, a via pad whose wire was
+cut off. The rest were not traced one by one.
 The same rules show in the partition's own windows, whose run passed; the
 command does not judge them, and the whole run below shows none of them.
 
