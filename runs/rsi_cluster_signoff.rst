@@ -195,6 +195,9 @@ What each miss is:
   40 nm. The partition's own run checks 36 of its 176 windows and did not draw
   that one. The one rule run alone over the partition's whole GDS (KLayout, 14
   s) finds 9 such pairs, all in that column, so every copy has them. The
-  partition's layout needs the fix: a keep-out around that via column or the
-  column's via changed.
+  column is where an M5 strap of the partition's grid crosses the M4 supply
+  bar of bank 0, which is mirrored so that its pins face east, right beside
+  those pins: the wire is the access to ``addr_in[5]``. The partition's
+  layout needs the fix: no M4-to-M5 connection of the bank grid within a pin
+  access of a bank's pin edge, or a keep-out there for the router.
 - ``equiv`` and ``rtl``: the 32 partition ``scan_in`` pins, as before.
