@@ -250,13 +250,14 @@ about 55 mW per partition, and at 80 mW it reads 1.45% and fails.
 Sign-off reads much more on the routed top (c22, *Top sign-off*, Whole run on
 c22): 4.14% on VDD and 3.67% on VSS at the partitions' pins, and up to 1.51%
 at the top's own cells, with each partition at its own run's 53.84 mW and 455
-mW in all. It gives the vias the kit's resistance (8.2 ohm a cut for V6 and
-V7, 6.3 for V8) and feeds each bump at one point of each strap under it, where
-the estimate above takes near-ideal vias and a whole 16 um pad; five points
-along each strap under the pad still read 3.70%. The estimate therefore
-misled the grid's design, and this grid misses the top's 1.0% share. A mesh
-and strap plan with more metal and cuts over the partitions is open work, to
-be judged with sign-off's own ``ir`` item.
+mW in all. Its inputs differ from the estimate's: 53.84 mW a partition
+against 35, the routed database against the tree's, the kit's resistances set
+on every layer and via, and each bump fed at one point of each strap under it
+against a whole 16 um pad (five points along each strap under the pad still
+read 3.70%). Which of these makes most of the gap has not been traced. This
+grid misses the top's 1.0% share; a mesh and strap plan with more metal and
+cuts over the partitions is open work, to be judged with sign-off's own
+``ir`` item rather than with the estimate.
 
 Placement
 ~~~~~~~~~
