@@ -65,3 +65,16 @@ The inverted compare fails at the first BIST run instead.
    CHECK bad_ir_drop_shared PASS caught the target cases in tests/cases/targets: VDD 1.30 + 1.20 = 2.50% (1.25x: 3.12%); VSS 1.10 + 0.90 = 2.00% (1.25x: 2.50%); at most 2.4% (3% at 1.25x)
    CHECK bad_bist_rtl PASS caught an inverted BIST compare (inverted_compare.patch): BENCH FAIL: 3 checks failed; BENCH FAIL at 12301.7 ns: BIST fail bits ffffffffffffffff, expected 0000000000000000 (4 failure lines, exited 1)
    13 passed, 0 failed
+
+Second round
+------------
+
+``make checks-bad`` after the scan-path check was added and the four-state
+bench gained its final shift (same bad inputs otherwise): 14 passed, 0
+failed. The new line:
+
+::
+
+   CHECK bad_scan_paths_bad PASS caught a lockup latch that also feeds a data input (tests/cases/scan_paths): 1 faults, first: u_function/D: scan data reaches pin D of DFFHQNx1_ASAP7_75t_R; 1 scan inputs reach 1 scan flops and 1 lockup latches, 1 scan outputs
+   CHECK bad_reset_x_rtl PASS caught link entries kept through reset (unreset_link_entry.patch): 6476 unknown control outputs in 8096 samples, first row_ready
+   14 passed, 0 failed

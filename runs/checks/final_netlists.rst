@@ -22,3 +22,33 @@ and the injected failure caught. The ten flat-timing items fail with eight
 drivers left without parasitics, and the four-state reset check fails on
 ``scan_out``, whose chains end on flops without reset. The shared IR check
 waits for the top's whole run. Each stands in ``signoff/pending``.
+
+Second round, after the top's whole run
+---------------------------------------
+
+The flat-timing check now counts port budgets from the built tree's mean
+arrival, as the constraints do after the tree, and lists a driver whose net
+has no load instead of counting it; the four-state check judges ``scan_out``
+after a shift through every chain; the scan-path check is new. ``make -f
+signoff/checks.mk`` ran each check on the same final netlists (c22 and r15),
+the targets against the top's whole run (*Top sign-off*, Whole run on c22):
+59 passed and 5 failed (``summary.py`` over the eight checks of ``make checks``).
+
+.. code-block:: text
+
+   CHECK reset_x_netlist PASS 0 unknown control outputs in 8096 samples
+   CHECK scan_paths_rsi_partition_func PASS 4 scan inputs reach 4 scan flops and 4 lockup latches, 4 scan outputs, all with scan enable at 0 and outputs from chain ends alone
+   CHECK scan_paths_rsi_cluster_func PASS 32 scan inputs reach 32 scan flops and 0 lockup latches, 32 scan outputs, all with scan enable at 0 and outputs from chain ends alone
+   CHECK flat_func_SS FAIL setup -0.006 ns, hold 0.012 ns, 0 drivers without parasitics
+   CHECK flat_func_FF PASS setup 0.128 ns, hold 0.006 ns, 0 drivers without parasitics
+   CHECK bist_final PASS BENCH PASS
+   CHECK bist_synth PASS BENCH PASS
+   CHECK ir_drop_shared FAIL VDD 0.33 + 4.14 = 4.48% (1.25x: 5.59%); VSS 0.33 + 3.67 = 4.00% (1.25x: 5.00%); at most 2.4% (3% at 1.25x)
+
+Flat timing fails at SS in ``func``, ``capture``, ``bist`` and ``tap`` by 6
+ps, on a path from a partition's ``srch_seg_data`` register through four HB3
+hold cells to its port; shift and every FF item pass. The eight drivers
+listed without load are each partition's unused full-adder carry
+(``_23776_/CON``). The shared IR check fails on the top's drop. Both stand in
+``signoff/pending``. The scan-path check passes in all seven mode and level
+items, and fails on its bad input (*Own checks on their bad inputs*).
