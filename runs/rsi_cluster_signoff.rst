@@ -201,3 +201,41 @@ What each miss is:
   layout needs the fix: no M4-to-M5 connection of the bank grid within a pin
   access of a bank's pin edge, or a keep-out there for the router.
 - ``equiv`` and ``rtl``: the 32 partition ``scan_in`` pins, as before.
+
+Second whole run on c22
+-----------------------
+
+With the pending list brought up to date (the gate-level, clock and levels
+rows removed, the IR and DRC rows written with their causes),
+``signoff run signoff/rsi_cluster.toml -j 12 --record`` judged c22 again. By
+the time of this record it had reported every check but the last timing
+audits and the record:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 183 s
+   PASS  crossings    19 of 19 items passed, 224 s
+   PASS  placement    4 of 4 items passed, 281 s
+   OPEN  equiv        5 of 6 items passed, 325 s
+   PASS  coverage     3 of 3 items passed, 643 s
+   OPEN  rtl          5 of 6 items passed, 671 s
+   PASS  gatesim      22 of 22 items passed, 704 s
+   PASS  grid         7 of 7 items passed, 1070 s
+   PASS  macros       7 of 7 items passed, 1085 s
+   PASS  parasitics   3 of 3 items passed, 1096 s
+   PASS  electrical   31 of 31 items passed, 1105 s
+   PASS  slack        105 of 105 items passed, 1112 s
+   PASS  corners      20 of 20 items passed, 1113 s
+   PASS  mutants      2 of 2 items passed, 1141 s
+   PASS  power        5 of 5 items passed, 1220 s
+   PASS  lvs          7 of 7 items passed, 1645 s
+   OPEN  ir           0 of 2 items passed, 2405 s
+   PASS  routing      6 of 6 items passed, 4186 s
+   OPEN  drc          3 of 4 items passed, 6729 s
+           note: the deck ran on 521 of the die's 2603 windows; --seed draws others
+           note: 414987 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Every failing item so far is open on its pending row: ``equiv`` and ``rtl``
+on the partitions' ``scan_in`` pins, ``ir`` and ``drc`` as above. The
+gate-level runs pass in full.
+
