@@ -207,9 +207,8 @@ Second whole run on c22
 
 With the pending list brought up to date (the gate-level, clock and levels
 rows removed, the IR and DRC rows written with their causes),
-``signoff run signoff/rsi_cluster.toml -j 12 --record`` judged c22 again. By
-the time of this record it had reported every check but the last timing
-audits and the record:
+``signoff run signoff/rsi_cluster.toml -j 12 --record`` judged c22 again (2
+hours 33 minutes) and wrote the top's figures to ``runs/signoff.csv``:
 
 .. code-block:: text
 
@@ -234,8 +233,18 @@ audits and the record:
    OPEN  drc          3 of 4 items passed, 6729 s
            note: the deck ran on 521 of the die's 2603 windows; --seed draws others
            note: 414987 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  exceptions   3 of 3 items passed, 9161 s
+   PASS  clocks       55 of 55 items passed, 9162 s
+   PASS  constrained  40 of 40 items passed, 9164 s
+   PASS  sdc          49 of 49 items passed, 9183 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN rsi_cluster (not signed off): 25 passed; open: equiv, rtl, ir, drc;
+   not applicable: frozen, antenna, rebuilt, faults, record
 
-Every failing item so far is open on its pending row: ``equiv`` and ``rtl``
-on the partitions' ``scan_in`` pins, ``ir`` and ``drc`` as above. The
-gate-level runs pass in full.
+Every failing item is open on its pending row: ``equiv`` and ``rtl`` on the
+partitions' ``scan_in`` pins, ``ir`` and ``drc`` as above. The figures equal
+the first run's: setup +6.3 ps, hold +8.6 ps, port skew 21 ps, clock slew 26
+ps, 455 mW.
 
