@@ -40,7 +40,8 @@ $(PARTITION_RESULTS)/1_synth.odb: $(PARTITION_BUILD)/synth.v $(PARTITION_SDC_SOU
 	echo "source $(PARTITION_SDC)" > $(PARTITION_RESULTS)/1_2_yosys.sdc
 	$(PARTITION_FLOW) do-1_synth
 
-$(PARTITION_RESULTS)/hooks.floorplan: $(REPO_ROOT)/scripts/scan_swap.tcl
+$(PARTITION_RESULTS)/hooks.floorplan: $(REPO_ROOT)/scripts/scan_swap.tcl $(REPO_ROOT)/scripts/partition_pdn.tcl \
+    $(REPO_ROOT)/scripts/partition_pdn_keepout.tcl
 	rm -f $(PARTITION_RESULTS)/2_1_floorplan.odb
 	touch $@
 

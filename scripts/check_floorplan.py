@@ -11,6 +11,7 @@ UTILIZATION = 54.0
 BANK_MASTER = "fakeram_256x64"
 BANK_ORDER = [0, 1, 2, 3, 4, 5, 6, 7]
 LEAST_CHANNEL = 6.0
+PIN_KEEPOUT = 0.2
 CHAINS = 4
 SLVT_SHARE = 28.0
 TOP_LAYER = "M6"
@@ -56,6 +57,8 @@ def read_def(path):
     unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / unit for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     design["die"] = die
+    design["unit"] = unit
+    design["text"] = text
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, columns, rows, step_x, step_y = (int(v) for v in match.groups())
         design["rows"].append((x / unit, y / unit, (x + columns * step_x) / unit))
@@ -82,6 +85,86 @@ def read_def(path):
             box = ((x + left) / unit, (y + bottom) / unit, (x + right) / unit, (y + top) / unit)
         design["pins"][name.replace("\\", "")] = (layers, box)
     return design
+
+
+def read_bank_pins(path):
+    """Signal-pin bounding box of the bank in its own coordinates."""
+    boxes = []
+    pin = None
+    supply = False
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "PIN":
+            pin, supply = words[1], False
+        elif pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+            supply = True
+        elif pin and words[0] == "RECT" and not supply:
+            boxes.append([float(v) for v in words[1:5]])
+        elif pin and words[0] == "END" and words[1:2] == [pin]:
+            pin = None
+    if not boxes:
+        raise SystemExit(f"no signal pins read from {path}")
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def read_tech_vias(path):
+    """M4 pad of each fixed via of the technology."""
+    pads = {}
+    via = layer = None
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "VIA" and len(words) >= 2:
+            via, layer = words[1], None
+        elif via and words[0] == "LAYER":
+            layer = words[1]
+        elif via and words[0] == "RECT" and layer == "M4" and via not in pads:
+            pads[via] = tuple(float(v) for v in words[1:5])
+        elif via and words[0] == "END":
+            via = None
+    return pads
+
+
+def read_supply_vias(text, unit, tech_pads):
+    """Every via of the special nets that has an M4 pad, as that pad in um."""
+    pads = dict(tech_pads)
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
+    for match in re.finditer(r"- (\S+)(.*?);", section.group(1) if section else "", re.S):
+        name, rest = match.groups()
+        rect = re.search(r"\+ RECT M4 \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest)
+        rule = re.search(r"\+ LAYERS (\S+) \S+ \S+", rest)
+        if rect:
+            pads[name] = tuple(int(v) / unit for v in rect.groups())
+        elif rule and rule.group(1) == "M4":
+            if "ORIGIN" in rest or "OFFSET" in rest or "PATTERN" in rest:
+                raise SystemExit(f"via {name}: ORIGIN, OFFSET or PATTERN is not read")
+            cut_x, cut_y = (int(v) for v in re.search(r"CUTSIZE (\d+) (\d+)", rest).groups())
+            space_x, space_y = (int(v) for v in re.search(r"CUTSPACING (\d+) (\d+)", rest).groups())
+            enclosure_x, enclosure_y = (int(v) for v in re.search(r"ENCLOSURE (\d+) (\d+)", rest).groups())
+            rows, columns = (int(v) for v in re.search(r"ROWCOL (\d+) (\d+)", rest).groups())
+            half_x = (columns * cut_x + (columns - 1) * space_x) / 2 + enclosure_x
+            half_y = (rows * cut_y + (rows - 1) * space_y) / 2 + enclosure_y
+            pads[name] = (-half_x / unit, -half_y / unit, half_x / unit, half_y / unit)
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not section:
+        raise SystemExit("the DEF has no special nets")
+    vias = []
+    statement = re.compile(r"(?:ROUTED|NEW) \S+ \d+(?: \+ SHAPE \S+)?(?: \+ MASK \d+)? \( (-?\d+) (-?\d+) \) (\S+)")
+    for match in statement.finditer(section.group(1)):
+        x, y, via = match.groups()
+        if via in ("(", ";") or via.startswith("+"):
+            continue
+        if via not in pads:
+            if re.match(r"(?i)via4_?5|VIA45", via):
+                raise SystemExit(f"M4-M5 via {via} has no pad read")
+            continue
+        left, bottom, right, top = pads[via]
+        x, y = int(x) / unit, int(y) / unit
+        vias.append((via, x + left, y + bottom, x + right, y + top))
+    return vias
 
 
 def read_chains(path):
@@ -213,6 +296,30 @@ def main():
                     and y < bank[3] + bank_height + halo and bank[3] - halo < y + height):
                 faults.append(f"{name} within the halo of {bank[0]}")
     report.verdict("keepouts", faults)
+
+    # pin keep-out: no supply via with an M4 pad within 0.2 um of a bank's signal pins,
+    # where the router's pin access wires would come too close to its M4 pad
+    bank_lef = os.path.join(platform, "lef", BANK_MASTER + ".lef")
+    pin_left, pin_bottom, pin_right, pin_top = read_bank_pins(bank_lef)
+    bank_width, bank_height = sizes[BANK_MASTER]
+    supply_vias = read_supply_vias(design["text"], design["unit"],
+                                   read_tech_vias(os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")))
+    faults = []
+    for name, master, x, y, orientation in banks:
+        if orientation in ("FN", "MY"):
+            column = (x + bank_width - pin_right, y + pin_bottom, x + bank_width - pin_left, y + pin_top)
+        elif orientation == "N":
+            column = (x + pin_left, y + pin_bottom, x + pin_right, y + pin_top)
+        else:
+            faults.append(f"{name} turned {orientation}, keep-out not derived")
+            continue
+        left, bottom, right, top = (column[0] - PIN_KEEPOUT, column[1] - PIN_KEEPOUT,
+                                    column[2] + PIN_KEEPOUT, column[3] + PIN_KEEPOUT)
+        for via, via_left, via_bottom, via_right, via_top in supply_vias:
+            if via_left < right and left < via_right and via_bottom < top and bottom < via_top:
+                faults.append(f"{via} at ({(via_left + via_right) / 2:.3f}, {(via_bottom + via_top) / 2:.3f})"
+                              f" within {PIN_KEEPOUT} um of {name}'s signal pins")
+    report.verdict("pin_keepout", faults, f"{len(supply_vias)} supply vias with an M4 pad")
 
     # pins: side by prefix, layers within the routing stack
     left, bottom, right, top = design["die"]

@@ -33,6 +33,7 @@ export FOOTPRINT_TCL = $(PARTITION_SCRIPTS)/partition_pins.tcl
 export MACRO_PLACEMENT_TCL = $(PARTITION_SCRIPTS)/partition_macros.tcl
 export BANK_CHANNEL = 6.0
 export PDN_TCL = $(PARTITION_SCRIPTS)/partition_pdn.tcl
+export POST_PDN_TCL = $(PARTITION_SCRIPTS)/partition_pdn_keepout.tcl
 export POST_FLOORPLAN_TCL = $(PARTITION_SCRIPTS)/scan_swap.tcl
 
 # the bank channels carry pin escapes and the bank clock only, so they get no rows
