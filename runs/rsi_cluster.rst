@@ -16,7 +16,11 @@ the stage ``global route`` then come from the flow's global routing after its
 repair, whose overflow counts the gcell edges over the platform's derated
 capacity after the first route, each with free tracks left; rows of the stage
 ``route`` come from the routed layout with the flow's extraction, read in the
-functional mode.
+functional mode, except those of c21 and of the trial d06, which carry the
+route hook's own read on that extraction, the only one left in their logs.
+Rows of the stage ``sign-off`` come from parted runs of the sign-off command
+on the routed layout, and ``whole sign-off`` and ``second whole sign-off``
+from its two whole runs on c22.
 
 Runs c01 to c09 placed the top on a stand-in of the partition, an outline of
 166.08 x 111.24 um with its pins on the edges that the partition's pin plan
@@ -49,6 +53,14 @@ estimates.
      - tree against the partitions' latency, fences released before it, no
        crosstalk cures, delay cells for hold, repair on the extracted routes;
        the present layout
+   * - *d01 to d07: the stage logs of c15 to c19*
+     - c15 to c19, d06
+     - which log holds which run; the trial on the partition's placed views,
+       after which the tree step takes the routed views alone
+   * - *c20 and c21: repair on the extracted routes of c19's tree*
+     - c20, c21
+     - a margin in the route hook alone wins nothing; the margin moves to
+       every repair from the tree on (c22)
    * - *Top sign-off*
      - c19, c22
      - sign-off of the routed top in two parts; pending rows for the

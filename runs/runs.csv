@@ -59,14 +59,20 @@ r13,partition,routed,73.7,0,5.8,0,0,3131,19480
 r13,partition,sign-off,64.4,0,9.5,,0,3131,19480
 c15,cluster,global route,4.3,0,9.6,5,,,
 c16,cluster,global route,-26.8,,2.7,10,,,
-c17,cluster,global route,-17.6,,3.5,,,,
+c17,cluster,global route,-17.6,,3.5,10,,,
 c17,cluster,route,-9.5,-269.2,5.9,,0,6828,52199
-c18,cluster,route,0.7,0,10.5,,0,,
+c18,cluster,route,0.7,0,10.5,,0,7058,55857
 c19,cluster,global route,-5.9,,1.5,13,,,
 c19,cluster,route,1.1,0,10.5,,0,7054,56130
-c20,cluster,route,1.1,0,10.5,,0,,
+d06,cluster,route,2.6,0,10.0,,0,7671,62993
+c20,cluster,route,1.1,0,10.5,,0,7055,56144
+c21,cluster,route,0.1,0,10.4,,0,7046,56043
 c22,cluster,global route,-14.5,,,9,,,
 c22,cluster,route,5.0,0,8.7,,0,7105,56642
+c19,cluster,sign-off,-0.8,-0.9,,,,7054,56130
 r14,partition,sign-off,64.4,0,9.5,,0,3100,19480
 c22,cluster,sign-off,6.3,0,8.6,,,7105,56642
 r15,partition,sign-off,64.4,0,9.5,,0,3100,19480
+r16,partition,sign-off,64.4,0,9.5,,0,3100,19480
+c22,cluster,whole sign-off,6.3,0,8.6,,4,7105,56642
+c22,cluster,second whole sign-off,6.3,0,8.6,,4,7105,56642
