@@ -61,8 +61,9 @@ the partition's placed database instead:
 
 Its tree reached a register with 522 ps of slew, and 16 pins stayed past
 their limits. The trial placed some 6,900 more cells than c19, and its
-figures cannot be compared with the runs around it. Since then the tree step stops unless the
-partition's routed views are in use, which the logs of c20 on show:
+figures cannot be compared with the runs around it. Since then the tree step
+stops unless the partition's routed views are in use, which the logs of c20
+on show:
 
 .. code-block:: text
 
