@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include flow/partition.mk
 include flow/cluster.mk
 include signoff/checks.mk
+include flow/views.mk
 
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
@@ -15,6 +16,7 @@ help:
 	@echo "make model      protocol models (outside CI)"
 	@echo "make ci         the checks that every landing runs"
 	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command and own checks"
+	@echo "make views      hand-off views of both levels from their routed databases, in build/views"
 
 # testbench
 sim:

@@ -1,6 +1,6 @@
 # One corner a session: with several loaded, every view would take the slow corner's
 # clock-to-output, which hides hold at the top.
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(PARTITION_VIEW_THREADS)] ? $::env(PARTITION_VIEW_THREADS) : 8}]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(PARTITION_VIEW_CORNER)
