@@ -248,3 +248,53 @@ partitions' ``scan_in`` pins, ``ir`` and ``drc`` as above. The figures equal
 the first run's: setup +6.3 ps, hold +8.6 ps, port skew 21 ps, clock slew 26
 ps, 455 mW.
 
+
+Partition scan inputs held in function
+--------------------------------------
+
+``equiv`` and ``rtl`` had failed on the partitions' ``scan_in`` pins alone in
+every run on c19 and c22 that compared them. An earlier try listed them as rewired ports, which
+the command refused, since ``ports`` takes only the top's own ports:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 38 s
+           error run: [[inserted]] ports: u_part*/scan_in* matches no port of the final netlist
+
+The ``hold`` of an ``[[inserted]]`` entry also takes an instance's pin. A
+second entry now holds ``u_part*/scan_in`` at 0 in the comparison, with the
+reason that with ``scan_en`` at 0 no register of a partition reads that pin.
+The scan-path check of ``make checks`` proves this on the final netlists.
+``signoff run signoff/rsi_cluster.toml --only equiv,rtl --out build/h3/equiv
+-j 2`` judged c22 with it in 2 minutes. The run read the same netlists, RTL
+and partition view as the second whole run, with equal hashes:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 99 s
+           note: compared only with scan_en = 0, test_mode = 0, u_part*/scan_in = 0
+           note: nothing fails under the pending row rsi_cluster:equiv:macros in signoff 1.6d: remove the row if its fault is mended
+   PASS  rtl          6 of 6 items passed, 117 s
+           note: compared only with scan_en = 0, test_mode = 0, u_part*/scan_in = 0
+   SIGNOFF PARTIAL rsi_cluster (not signed off): 2 passed; not run: ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second whole run on c22
+     - ``--only equiv,rtl`` with the held pins
+   * - ``equiv``
+     - OPEN, 5 of 6, 32 of 1904 macro inputs differ
+     - PASS, 6 of 6, 1904 of 1904 macro inputs proved equal
+   * - ``rtl``
+     - OPEN, 5 of 6, the same 32 pins
+     - PASS, 6 of 6, 1904 of 1904 macro inputs proved equal
+
+The two pending rows were removed. The held pins are no longer compared at
+all, so their wiring in shift rests on the own checks: the chain trace of
+``make cluster-checks`` and the shift of every chain on the final netlists.
+The early run that CI makes on the synthesized netlist passes with the entry
+(``--early build/rsi_cluster/synth.v --out build/h3/early_cluster -j 2``, 4
+checks passed in 10 minutes). No whole run has followed. The next one should end OPEN on ``ir`` and
+``drc`` alone, which has not been seen yet.

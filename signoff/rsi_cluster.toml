@@ -143,6 +143,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are added in the layout"
 
+[[inserted]]
+hold = { "u_part*/scan_in" = 0 }
+stage = "layout"
+reason = "the stitch feeds each partition's scan_in from the last flop of a top segment, not from the top's scan_in port; with scan_en at 0 no register of the partition reads that pin, which the scan-path check proves on the final netlists"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
