@@ -190,9 +190,12 @@ instruction register and ``MBIST_CTRL`` use flip-flops with an asynchronous
 reset. The shift registers and ``tdo`` have no reset, so ``tdo`` is unknown
 after power-up until the first falling edge of ``tck``.
 
-The TAP's registers are not in the scan chains:
+The TAP's registers are not in the scan chains. The two ``tck`` registers of
+the BIST done synchronizer belong to the BIST sequencer and are scanned, so the
+chain that holds them shifts only with ``tck`` pulsed (*Integration notes*,
+section *Scan chain lists*).
 
-.. list-table::
+.. list-table:: Registers outside the scan chains
    :header-rows: 1
 
    * - Register
@@ -225,26 +228,107 @@ Traffic may go on, since each partition holds its request channel and its
 refill FIFO while its BIST runs. The bank contents are lost, so every core must
 load its window again afterwards.
 
-1. Reset the TAP, with ``trst_n`` low and then high, or with five ``tck``
-   cycles of ``tms`` = 1. Then take ``tms`` = 0 for one cycle to reach
-   Run-Test/Idle.
-2. Scan the instruction MBIST_CTRL: ``tms`` 1, 1, 0, 0 to reach Shift-IR, then
-   shift ``tdi`` 0, 0, 0, 1 with ``tms`` = 1 on the last bit, then ``tms`` 1, 0
-   through Update-IR to Run-Test/Idle. ``tdo`` returns 1, 0, 1, 0.
-3. Write ``start`` = 1: ``tms`` 1, 0, 0 to reach Shift-DR, shift ``tdi`` = 1
-   with ``tms`` = 1, then ``tms`` 1, 0 through Update-DR to Run-Test/Idle. If
-   ``start`` may already be 1 from an earlier run, write 0 first the same way.
-4. Wait in Run-Test/Idle for at least 100 ``tck`` cycles (4 us). A run takes
-   about 2,600 core cycles, 2.6 us at 1.0 GHz.
-5. Scan the instruction MBIST_STATUS (``tdi`` 1, 0, 0, 1) as in step 2.
-6. Scan 65 bits of data as in step 3, with ``tdi`` = 0. The first bit out is
-   ``done``. If it is 0, wait and repeat this step.
-7. The BIST passed when ``done`` is 1 and all 64 ``fail`` bits are 0.
-   Otherwise each bit that is 1 names a failing macro.
-8. Write ``start`` = 0 through MBIST_CTRL, so the next run can start.
+Every scan below starts and ends in Run-Test/Idle. ``tms`` and ``tdi`` change
+on the falling edge of ``tck`` and are sampled on the rising edge, and bits are
+shifted least significant first, with ``tms`` = 1 on the last one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``tms``
+     - ``tdi``
+     - ``tck`` cycles
+     - Result
+   * - Reset
+     - 1, 1, 1, 1, 1, 0
+     - any
+     - 6
+     - Test-Logic-Reset, then Run-Test/Idle; ``trst_n`` low and then high may
+       take the place of the five ones
+   * - IR scan of MBIST_CTRL
+     - 1, 1, 0, 0, then 0, 0, 0, 1, then 1, 0
+     - 0, 0, 0, 1 while shifting
+     - 10
+     - ``tdo`` gives 1, 0, 1, 0 while shifting
+   * - DR scan of ``start`` = 0
+     - 1, 0, 0, then 1, then 1, 0
+     - 0 while shifting
+     - 6
+     - needed only if ``start`` may be 1 from an earlier run
+   * - DR scan of ``start`` = 1
+     - as above
+     - 1 while shifting
+     - 6
+     - the rising edge of ``tck`` that leaves Update-DR starts the BIST
+   * - wait
+     - 0
+     - any
+     - 100 or more
+     - in Run-Test/Idle
+   * - IR scan of MBIST_STATUS
+     - as for MBIST_CTRL
+     - 1, 0, 0, 1 while shifting
+     - 10
+     -
+   * - DR scan of 65 bits
+     - 1, 0, 0, then 64 zeros and a one, then 1, 0
+     - 0
+     - 70
+     - the first bit out is ``done``, the next 64 are the fail bits
+   * - IR scan of MBIST_CTRL and DR scan of ``start`` = 0
+     - as above
+     - as above
+     - 16
+     - ``start`` back at 0, so that the next run can start
+
+If ``done`` is 0, the 65-bit scan is repeated, since every Capture-DR loads
+the status again. The BIST passed when ``done`` is 1 and all 64 fail bits are
+0. Otherwise each fail bit that is 1 names a failing macro.
+
+The run takes the following times at 1.0 GHz, from the rising edge of ``tck``
+that leaves Update-DR with ``start`` = 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time after that edge
+   * - every partition takes its banks (``srch_req_ready`` low)
+     - 5 ``clk`` cycles
+   * - every partition ends its March C- and releases the banks
+     - 2,572 ``clk`` cycles (2,567 with the banks taken)
+   * - ``done`` set in the core domain
+     - 2,573 ``clk`` cycles
+   * - ``done`` through the TAP's synchronizer
+     - 2,640 ns, 66 ``tck`` cycles at 25 MHz
+   * - a Capture-DR of MBIST_STATUS reads ``done`` = 1
+     - from the next rising edge of ``tck`` in Capture-DR
+
+With the wait of 100 ``tck`` cycles (4 us), the status scan captures 114
+``tck`` cycles after that edge, 48 cycles after ``done`` has reached the TAP.
+A slower ``clk`` stretches the run in proportion, and the status must then be
+polled.
 
 A core reset during the run stops it and clears ``done``, so a status read
-after it shows ``done`` = 0 until BIST is started again.
+after it shows ``done`` = 0 until BIST is started again. A reset of the TAP
+during the run, by ``trst_n`` or by ``tms``, does not stop it. The results are
+read once MBIST_STATUS has been scanned in again.
+
+The sequence and the times were matched against the testbench's ``bist`` run
+on the final netlists of the second whole sign-off runs (the c22 top with the
+r16 partition), which is the check ``bist`` of ``make checks`` and passes
+(``BENCH PASS``, 47,242 cycles). The testbench's TAP driver applies the
+sequence above, except that it scans each value of ``start`` twice and checks
+the second capture, and it polls the status every 1,000 ``clk`` cycles. The
+times were read from a repeat of that run with a monitor on the TAP pins,
+``srch_req_ready`` and the two ``done`` registers, which the repository does
+not keep. In that run the first status scan captured 1.84 us after the start
+and read ``done`` = 0, and the second captured at 6.04 us and read ``done``
+= 1 with no fail bit. With one stuck bit injected into one macro of each
+partition, the status read 0x8010024009002005, which is ``done`` and the eight
+expected fail bits. After ``trst_n`` was pulsed in mid-run, the run ended
+normally and IDCODE read 0x15253001.
 
 Not implemented
 ---------------
