@@ -2,45 +2,361 @@ Integration notes
 =================
 
 ``rsi_cluster`` is delivered as a hard block, one for each of the chip's four
-encoder clusters. It contains the eight ``rsi_partition`` instances and 64
-``fakeram_256x64`` macros, and it is placed with its north edge toward the
-cores' reconstruction outputs and its south edge abutting the motion-search
-engines. Ports, registers and behaviour are defined in *Interface*, and the
-structure and budgets in *Design plan*.
+encoder clusters. It contains the eight ``rsi_partition`` instances, each with
+eight ``fakeram_256x64`` macros, and it is placed with its north edge toward
+the cores' reconstruction outputs and its south edge abutting the
+motion-search engines. Ports, registers and behaviour are defined in
+*Interface*, the structure and budgets in *Design plan*, and the test access
+port in *TAP instructions and registers*.
 
 Views
 -----
+
+``make views`` writes the views of both levels into
+``build/views/rsi_partition`` and ``build/views/rsi_cluster``. Every view is made from the routed database
+that the level's flow leaves (``6_final.odb``) or from the files written with
+it, so the target remakes the views after a new layout. The layout tool runs
+one session at a time with 4 threads. On the partition layout signed off as
+r16 and the top of c22 the whole target took 1.5 minutes.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
+     - File of each level
+     - How it is made
+     - What it holds
    * - GDS
-     - Merged layout of the top with the eight partitions and the macros'
-       abstracts replaced by their layouts.
+     - ``LEVEL.gds``
+     - copy of the flow's final merged GDS
+     - Every layer of the routed layout, with the standard cells' layouts
+       merged in, and at the top the partition's merged GDS in eight
+       instances.
    * - LEF
-     - Abstract of the top: outline, pins, obstructions to M7, and the M8
-       and M9 power mesh as pins.
+     - ``LEVEL.lef``
+     - abstract written from the routed database
+     - Outline, signal pins on M4 and M5 where the floorplan put them, the supply
+       pins on the level's top supply layer (partition: M6 straps, top: M9
+       straps), and obstructions over the whole outline on every routing
+       layer up to that one.
    * - Liberty
-     - Timing model for each corner: SS (0.63 V, 100 C) and FF (0.77 V,
-       0 C), functional mode.
+     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - timing model of the routed level at SS (0.63 V, 100 C) and FF (0.77 V,
+       0 C), each in a session that loads that corner's libraries alone
+     - Arcs and checks at every port, with the clock insertion delays as
+       ``min_clock_tree_path`` and ``max_clock_tree_path``, under the
+       level's view constraints.
    * - netlist
-     - Routed Verilog netlist of the top and of the partition, with scan
-       and lockup latches.
+     - ``LEVEL.v``
+     - copy of the flow's final Verilog netlist
+     - Every logic cell with the scan chains and lockup latches. Tap, filler
+       and decap cells are left out.
    * - SPEF
-     - Parasitics of the top and of the partition for each corner.
+     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - extraction of the routed database in the same session as the Liberty
+       view of that corner
+     - Resistance and coupling capacitance of every routed net of the level.
+       The top's file leaves the partitions' insides to the partition's file.
    * - SDC
-     - One set for each mode: ``func``, ``capture``, ``shift``, ``bist`` and
-       ``tap``.
-   * - chain lists
-     - The 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, in shift
-       order, with their lockup latches and lengths.
-   * - TAP description
-     - *TAP instructions and registers*.
+     - ``sdc/*.sdc``, ``sdc/modes.txt``
+     - copies of the files that the sign-off configuration lists for each
+       mode, with the files that they read
+     - Partition: ``func``, ``capture``, ``shift`` and ``bist``. Top: those and
+       ``tap``. ``modes.txt`` gives the files of each mode in reading order.
+   * - chain list
+     - ``LEVEL.chains``
+     - traced through the final netlist (at the top through both netlists)
+     - Every scan chain in shift order, see *Scan chain lists*.
+   * - clock insertion
+     - ``clocks_slow.txt``, ``clocks_fast.txt``
+     - measured on the routed database with the view's parasitics
+     - Insertion delays of every clock, see *Clock pins and insertion
+       delays*.
 
-The Makefile builds every view from the routed databases. The SRAM macro has a
-typical view only, so every view's figures through the macros are estimates.
+The timing views are written under ``views.sdc`` of each level. At the
+partition that is the flow's constraint set, with the test controls free,
+since the top uses the partition's views in every mode. At the top it is
+``func``. Both leave out the input drivers, because a view would otherwise
+count the clock port's driver into every arc. The layout tool leaves out path
+exceptions that use ``-through`` or ``-to`` when it writes a model, so a view
+can be tighter than the sign-off timing on such a path.
+
+The kit's extraction rules hold one process corner, so the SS and FF
+parasitics differ only in the order of their nodes. Sign-off extracts its own
+parasitics, so delays read from the views can differ slightly from the
+sign-off figures.
+
+The kit has no layout of ``fakeram_256x64``. Its 64 instances are empty cells
+in the GDS, and the chip's GDS must take the memory's own layout in their
+place.
+
+``common.sdc`` of each level reads the port-budget helper of the sign-off
+tool (``at_mean_arrival``), which sets every budget against the register
+nearest the mean clock arrival of the level once the clock tree is built.
+``modes.txt`` names that file, which is not copied. A flow outside sign-off
+must provide the same procedure, or take the budgets as counted from the mean
+arrival in *Clock pins and insertion delays*.
+
+Scan chain lists
+----------------
+
+Each level's list is traced in the final netlist, backwards from every
+``scan_out`` bit to the ``scan_in`` port where its chain starts. The trace
+passes buffers and inverters, and it goes from each flip-flop's scan input, or
+each lockup latch's data input, to the element that drives it. At the top
+the trace passes into each partition's netlist at its ``scan_out`` pin and
+leaves it at its ``scan_in`` pin, so the top's list holds every element of
+the 32 chains. The tracer stops with an
+error where a chain passes any other cell, where a scan flip-flop's enable is
+not ``scan_en``, or where a scan flip-flop lies on no chain.
+
+The list is a text file. Lines that start with ``#`` are comments, and the
+fields of the other lines are separated by spaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Fields
+   * - chain header
+     - ``chain`` *index* ``in`` *scan input port* ``out`` *scan output port*
+       ``length`` *flip-flops* ``lockups`` *latches*
+   * - element
+     - *position* *kind* *instance* *cell* *clock* *edge* *sense*, indented by
+       two spaces
+   * - partition entry
+     - ``partition`` *instance* ``in`` *scan input pin* ``out`` *scan output
+       pin*, indented by two spaces, before the partition's first element
+   * - chain end
+     - ``end`` *scan output port* *sense*
+
+Elements are listed in shift order, from the scan input toward the scan output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Values
+   * - position
+     - 1 for the first flip-flop after the scan input, up to the chain's
+       length, and ``-`` for a lockup latch, which adds no shift cycle
+   * - kind
+     - ``flop`` or ``lockup``
+   * - instance
+     - the instance name, with the partition instance and ``/`` in front of
+       names inside a partition
+   * - clock
+     - the level's clock port behind the element's clock pin
+   * - edge
+     - ``rise`` or ``fall`` of that port for a flip-flop; ``low`` or ``high``
+       for the port level at which a lockup latch is transparent
+   * - sense
+     - ``+`` if the element holds the bit as it was shifted in at the scan
+       input, ``-`` if it holds the complement. At the chain end, the sense
+       of the bit at the scan output.
+
+For example, the top's chain 0 starts and enters ``u_part0`` as follows.
+
+.. code-block:: text
+
+   chain 0 in scan_in[0] out scan_out[0] length 1246 lockups 2
+     1 flop g_output[0].u_repeater.out_beat[147]$_DFF_P_ SDFHx1_ASAP7_75t_R clk rise +
+     2 flop g_output[0].u_repeater.out_beat[3]$_DFF_P_ SDFHx1_ASAP7_75t_R clk rise -
+   ...
+     - lockup scan_lockup_top_0_0 DLLx1_ASAP7_75t_R clk low +
+     195 flop u_ring_reset.u_sync.stage1$_DFF_P_ SDFHx1_ASAP7_75t_R ring_clk rise +
+   ...
+     partition u_part0 in scan_in[0] out scan_out[0]
+     - lockup u_part0/scan_lockup_0_0 DLLx1_ASAP7_75t_R clk low -
+     200 flop u_part0/u_aligner.srch_seg_data[77]$_SDFF_PP0_ SDFHx1_ASAP7_75t_R clk rise -
+   ...
+   end scan_out[0] +
+
+The scan flip-flops drive their next element from the inverting output, so
+the sense alternates along a chain. Every flip-flop captures on the rising
+edge of its clock, and every lockup latch is transparent while its clock is
+low, so it holds the last bit of one domain through the high phase.
+
+.. list-table:: Chains of the views run on r16 and c22
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Length
+     - Lockup latches
+     - Flip-flops by clock
+   * - partition
+     - 4
+     - 1,046 to 1,047
+     - 6
+     - ``clk`` 4,097, ``ring_clk`` 89
+   * - top
+     - 32
+     - 1,244 to 1,246
+     - 58, of which 48 in the partitions
+     - ``clk`` 38,897, ``ring_clk`` 927, ``tck`` 2
+
+On r16 and c22 the traced lists were compared with the lists that the scan
+stitch wrote at placement and were equal, element for element and in the same
+order, so the later stages of the flow changed no chain. The top's chains are
+within 0.12% of their mean length.
+
+The tester shifts with ``scan_en`` and ``test_mode`` at 1 and ``clk`` and
+``ring_clk`` at 100 MHz. One top chain (chain 19 in the list of c22) also
+holds the two ``tck`` registers of the BIST done synchronizer, so ``tck`` must
+be pulsed with ``clk`` while that chain shifts. The scan-shift check of
+``make checks`` does so.
+
+Clock pins and insertion delays
+-------------------------------
+
+.. list-table:: Clock pins in the LEF views of r16 and c22
+   :header-rows: 1
+
+   * - Level
+     - Pin
+     - Edge
+     - Layer
+     - Position (um)
+   * - partition
+     - ``clk``
+     - north
+     - M5
+     - 66.588, 105.300
+   * - partition
+     - ``ring_clk``
+     - north
+     - M5
+     - 17.244, 105.300
+   * - top
+     - ``clk``
+     - north
+     - M5
+     - 682.908, 180.900
+   * - top
+     - ``ring_clk``
+     - west
+     - M4
+     - 0, 178.908
+   * - top
+     - ``tck``
+     - west
+     - M4
+     - 0, 118.716
+
+The insertion delays below are the late arrival of the rising edge at each
+sink, in ps from the clock port, on the routed trees with the views'
+parasitics, under the sign-off's ``func`` constraints with their
+``BUFx4_ASAP7_75t_R`` driver at the port and without the 5% derates. The
+registers are every register of the level that the rising edge clocks, apart
+from the macros and partitions, which are given on their own lines. The
+figures come from the views run on r16 and c22. ``make views`` on the
+partition's later grid, with the same c22 top, gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Sinks
+     - SS min / mean / max
+     - FF min / mean / max
+   * - partition
+     - ``clk``
+     - 4,097 registers
+     - 298.0 / 322.9 / 355.4
+     - 155.8 / 165.1 / 175.7
+   * - partition
+     - ``clk``
+     - 8 SRAM clock pins
+     - 171.2 / 197.2 / 223.2
+     - 88.2 / 98.4 / 108.5
+   * - partition
+     - ``ring_clk``
+     - 89 registers
+     - 108.8 / 109.5 / 109.9
+     - 58.9 / 59.6 / 60.2
+   * - top
+     - ``clk``
+     - 6,121 registers
+     - 756.9 / 784.1 / 798.8
+     - 401.3 / 419.0 / 431.7
+   * - top
+     - ``clk``
+     - 8 partition ``clk`` pins
+     - 441.4 / 450.6 / 457.1
+     - 239.2 / 251.6 / 265.9
+   * - top
+     - ``ring_clk``
+     - 215 registers
+     - 773.8 / 779.9 / 787.2
+     - 472.1 / 478.2 / 488.2
+   * - top
+     - ``ring_clk``
+     - 8 partition ``ring_clk`` pins
+     - 689.0 / 694.1 / 700.6
+     - 430.0 / 433.7 / 440.2
+   * - top
+     - ``tck``
+     - 114 registers
+     - 435.4 / 438.8 / 440.8
+     - 259.7 / 260.7 / 261.5
+
+The partitions' registers see ``clk`` at the partition's pin plus the
+partition's own insertion, 450.6 + 322.9 = 773.5 ps at SS on average, against
+784.1 ps at the top's registers, so the top's tree is balanced against the
+partitions' within 11 ps of mean arrival (2 ps at FF). The chip's clock tree
+should balance the block's ``clk`` pin as a sink with the insertion delay
+above, which the Liberty views carry, so that the port budgets below hold
+against the chip's registers.
+
+Port budgets
+------------
+
+The top's port budgets, as signed off, count from the mean arrival of ``clk``,
+``ring_clk`` or ``tck`` at the top's registers, and the minimum delay of every
+port is 0. The derivations are in *Timing constraints*, section *Port
+budgets*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Load on outputs
+   * - ``row_*``
+     - ``clk``
+     - 450
+     - 450 (``row_ready``)
+     - 4
+   * - ``srch_*``
+     - ``clk``
+     - 400
+     - 400
+     - 3
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4,000
+     - 4,000
+     - 10
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 16,000
+     - 16,000, with ``tdo`` launched on the falling edge
+     - 10
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` at 100 MHz in ``shift``, ten cycles at speed
+     - 4,000
+     - 4,000
+     - 10
+
+Every input is timed behind a ``BUFx4_ASAP7_75t_R``. The reset pins are
+asynchronous. Inside the block the paths from ``rst_n`` are bounded by two
+core periods, since that pin also forces the readies low. The paths from
+``ring_rst_n`` are bounded by 20,000 ps and those from ``trst_n`` by
+40,000 ps. ``scan_en`` and ``test_mode`` are static in each mode.
 
 Clocks and resets
 -----------------
@@ -69,14 +385,18 @@ Clocks and resets
    * - ``scan_en``, ``test_mode``
      - 0 in function and BIST.
 
-After power-up, the chip holds all three resets low while the clocks start,
-then releases ``ring_rst_n`` and ``rst_n`` in either order. The block accepts
+At power-up the chip holds all three resets low while the clocks start.
+``ring_rst_n`` must have been low for 16 ``ring_clk`` cycles before ``rst_n``
+rises, so that the core domain never loads its configuration from an unreset
+ring domain. Apart from that, the two may be released in either order. The
+block accepts
 beats and requests from the end of the core reset, about three ``ring_clk``
-cycles after ``rst_n`` rises. Each reset may also be applied alone during
-traffic, with the effects tabled in *Interface*, section *Clocks and resets*.
+cycles after the synchronized ``rst_n`` rises. Each reset may also be applied
+alone during traffic, with the effects tabled in *Interface*, section *Clocks
+and resets*.
 
-Source obligations
-------------------
+Source contract
+---------------
 
 The interconnect fetches nothing, so the schedule that drives the links must
 keep to the source contract of *Interface*, section *Links and the source
@@ -127,12 +447,11 @@ group had caught up with the watermark.
 Memory BIST
 -----------
 
-BIST runs through the TAP with ``clk`` at 1.0 GHz. The procedure is in
-*TAP instructions and registers*, section *BIST through the TAP*. In short,
-scan the instruction MBIST_CTRL and write 1, wait at least 100 ``tck`` cycles,
-scan MBIST_STATUS and read 65 bits, of which bit 0 is ``done`` and bit
-8k + b + 1 is the fail bit of bank *b* in partition *k*. BIST destroys the
-windows' contents, so every core loads its window again afterwards.
+BIST runs through the TAP with ``clk`` at 1.0 GHz, by the sequence of *TAP
+instructions and registers*, section *BIST through the TAP*. A run takes
+2,573 ``clk`` cycles, and ``done`` reaches the TAP 2,640 ns after the start.
+BIST destroys the windows' contents, so every core loads its window again
+afterwards.
 
 Pins
 ----
@@ -144,27 +463,82 @@ Pins
      - Pins
      - Placement
    * - north
-     - ``row_*``, 1,240
+     - ``row_*``, ``clk`` and ``rst_n``, 1,242
      - Grouped in the middle of the edge, over the link input stages and the
-       crossbar.
+       crossbar, with ``clk`` at the centre.
    * - south
      - ``srch_*``, 4,000
      - Engine *k*'s 500 pins lie directly below partition ``u_partk``.
    * - west
-     - ring, TAP, scan, clocks and resets, 111
+     - ring, TAP, scan, ``ring_clk`` and ``ring_rst_n``, 109
      - Along the edge.
 
 The layers and exact positions are in the LEF, and the placement is recorded
-in *Floorplan*.
+in the top's floorplan document.
 
 Power
 -----
 
-The block's power mesh is on M8 (horizontal) and M9 (vertical), for bumps on
-a 50 um pitch with VDD and VSS alternating. The chip's bumps must land on the
-block's M9 straps at that pitch. The block's IR-drop share is 2.4% of the
-supply at the simulated peak load, from the bumps to the cells (1.0% in the
-top and 1.4% inside the partitions), which is the 3% limit at 1.25 times the
-peak load. The drop in the package and in the chip's bumps is outside the
-block's share. At the peak load, with every core refilling and reading at
-once, the 64 macros draw 192 mW (3 mW each).
+The block's supply mesh is on M8 (horizontal) and M9 (vertical), 1.6 um
+straps at 5.2 um for each net. The bumps lie on a 50 um grid centred on the
+die, 16 um wide, VDD and VSS alternating in both directions, with VDD at the
+south-west corner. On the present die that is 28 columns by 4 rows, 112 bumps,
+from (8.046, 15.450) um. Each bump must land on the M9 straps of its net under
+it.
+
+The requirement allows 3% of IR drop on each rail at 1.25 times the peak load,
+which is 2.4% at the simulated peak load, where every core refills and reads
+at once and each SRAM draws 3 mW. The drops of the two levels add, so the
+budget is shared, and both shares are judged at the SS corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Share of the supply
+   * - partition
+     - partition supply pins to its cells and macros
+     - 0.6%
+   * - top
+     - bumps to the partitions' supply pins
+     - 1.8%
+   * - both
+     -
+     - 2.4%
+
+The drop in the package and in the chip's bumps is outside the block's share.
+The last recorded figures predate the move to the SS corner and to this split:
+0.33% inside the partition (r16) and 4.14% from the bumps to the partitions'
+pins (c22, whole sign-off run). The top misses its share, and its grid is
+open work.
+
+Not analysed
+------------
+
+The following were not analysed, or only in part, and the chip's own sign-off
+has to cover them.
+
+* Crosstalk. The router's own cures against crosstalk are turned off at the
+  top, and sign-off has no noise check, so no net of either level has been
+  checked for coupled noise or for delay change by coupling.
+* DRC on the whole layout. Sign-off draws its deck on a sample of windows:
+  36 of the partition's 176 and 521 of the top's 2,603. The four ``M4.S.2``
+  markers inside the partitions, open on their pending row, were found by the
+  top's windows and by the one rule run alone over the partition's whole
+  GDS, not by the partition's own sample.
+* The SRAM's timing. ``fakeram_256x64`` has a typical timing view only, derated
+  by 10% each way at every corner. Every slack through a bank, the banks'
+  delays inside the Liberty views, and the 3 mW of each bank in power and IR
+  drop are therefore estimates.
+* Faults of the sign-off command. ``signoff/pending`` holds no ``tool:`` row.
+  The last two, ``equiv`` and ``rtl`` on the 32 partition ``scan_in`` pins,
+  were closed by holding those pins at 0 in the comparison, so their wiring
+  in shift is proved only by the own checks: the chain trace of ``make
+  cluster-checks``, the shift through every chain on the final netlists
+  (``make checks``) and the chain lists of these views.
+
+The design's own open misses stand in ``signoff/pending`` with their
+figures: the top's IR drop, the ``M4.S.2`` markers and the flat timing across
+the hierarchy (setup 6 ps short at SS). The block is not signed off until they
+are closed.
