@@ -13,9 +13,10 @@ Views
 -----
 
 ``make views`` writes the views of both levels into
-``build/views/rsi_partition`` and ``build/views/rsi_cluster``. Every view is made from the routed database
-that the level's flow leaves (``6_final.odb``) or from the files written with
-it, so the target remakes the views after a new layout. The layout tool runs
+``build/views/rsi_partition`` and ``build/views/rsi_cluster``. Every view is
+made from the routed database that the level's flow leaves (``6_final.odb``)
+or from the files written with it, so the target remakes the views after a
+new layout. The layout tool runs
 one session at a time with 4 threads. On the partition layout signed off as
 r16 and the top of c22 the whole target took 1.5 minutes.
 
