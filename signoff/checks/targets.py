@@ -17,10 +17,11 @@ UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE = 2.0
 PARTITIONS = 8
 
-# 3% at 1.25 times the peak load, shared out between the levels at the simulated load
+# 3% at 1.25 times the peak load, shared out between the levels at the simulated load and taken at SS
 IR_DROP_PCT = 3.0
 LOAD_FACTOR = 1.25
-IR_SHARES_PCT = {"rsi_partition": 1.4, "rsi_cluster": 1.0}
+IR_SHARES_PCT = {"rsi_partition": 0.6, "rsi_cluster": 1.8}
+IR_CORNER = "SS"
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
@@ -147,6 +148,15 @@ def drops(report_path):
     return found
 
 
+def power_corner(report_path):
+    items = read_report(report_path).get("checks", {}).get("power", {}).get("items", [])
+    for item in items:
+        corner = re.search(r"\bcorner (\w+)", item.get("text", ""))
+        if item.get("name") == "total" and corner:
+            return corner.group(1)
+    return None
+
+
 def ir_drop(verdicts, partition_report, top_report):
     partition = drops(partition_report)
     top = drops(top_report)
@@ -154,13 +164,27 @@ def ir_drop(verdicts, partition_report, top_report):
     if not nets:
         raise CannotRun(f"the levels share no supply net: {sorted(partition)} and {sorted(top)}")
     limit = IR_DROP_PCT / LOAD_FACTOR
+    partition_share = IR_SHARES_PCT["rsi_partition"]
+    top_share = IR_SHARES_PCT["rsi_cluster"]
     words = []
     passed = True
     for net in nets:
         total = partition[net] + top[net]
         passed &= total <= limit
-        words.append(f"{net} {partition[net]:.2f} + {top[net]:.2f} = {total:.2f}% ({LOAD_FACTOR:g}x: {LOAD_FACTOR * total:.2f}%)")
-    verdicts.add("ir_drop_shared", passed, f"{'; '.join(words)}; at most {limit:g}% ({IR_DROP_PCT:g}% at {LOAD_FACTOR:g}x)")
+        words.append(f"{net} {partition[net]:.2f} (share {partition_share:g}) + {top[net]:.2f} (share {top_share:g}) "
+                     f"= {total:.2f}% ({LOAD_FACTOR:g}x: {LOAD_FACTOR * total:.2f}%)")
+    words.append(f"at most {limit:g}% ({IR_DROP_PCT:g}% at {LOAD_FACTOR:g}x)")
+
+    # a drop taken at another corner says nothing of the SS budget
+    for level, path in (("rsi_partition", partition_report), ("rsi_cluster", top_report)):
+        corner = power_corner(path)
+        if corner is None:
+            passed = False
+            words.append(f"{level} report states no power corner")
+        elif corner != IR_CORNER:
+            passed = False
+            words.append(f"{level} power taken at {corner}, not {IR_CORNER}")
+    verdicts.add("ir_drop_shared", passed, "; ".join(words))
 
 
 def main():
