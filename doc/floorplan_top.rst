@@ -304,11 +304,19 @@ since clock, hold and repair buffers would otherwise be legalized into the
 fence of the cell whose net they cut. The tree is built with a skew bound of
 30 ps and with each partition's insertion delay from its timing view, which
 the tree builder counts at the partition's clock pin, so that the partitions'
-registers and the top's meet. Clock wires are estimated as M4 and M5
-(``scripts/cluster_timing.tcl``). ``scripts/cluster_post_cts.tcl`` then reads
-the constraints again with the tree built, so that the port delays count from
-the mean arrival at the top's registers, and repairs setup and hold at both
-corners with no hold margin and 5 ps of setup margin.
+registers and the top's meet. Every level but the registers' own nets takes
+the builder's non-default rule, and the root is a ``BUFx24_ASAP7_75t_R``. Clock
+wires are estimated as M4 and M5 (``scripts/cluster_timing.tcl``).
+``scripts/cluster_post_cts.tcl`` then reads the constraints again with the
+tree built, so that the port delays count from the mean arrival at the top's
+registers, and repairs setup and hold at both corners with 5 ps of setup
+margin.
+
+The hold margin of the flow's repairs is -1 ps. At 0 the layout tool also pads
+ends that already meet hold: after global routing it put 9,045 delay cells on
+138 failing ends, and 97% of the cells that stayed lie on paths that met hold
+on the same routes before the repair. A margin just under 0 stops that, and
+the repair on the extracted routes mends only the ends that miss, to 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -317,20 +325,21 @@ corners with no hold margin and 5 ps of setup margin.
      - Latency at the slow corner
      - Skew of the tree
    * - ``clk``, the top's registers
-     - 883 ps on average
-     - 20 ps, gated branches aside
+     - 808 ps on average
+     - 22 ps, gated branches aside
    * - ``clk``, partitions' clock pins
-     - 515 to 527 ps
+     - 434 to 453 ps
      - partitions' own insertion delay 333 to 341 ps
    * - ``ring_clk``
-     - 802 to 896 ps
-     - 3 ps, gated branches aside
+     - 802 to 897 ps
+     - 14 ps, gated branches aside
    * - ``tck``
-     - 515 ps
+     - 506 ps
      - 1 ps
 
-The tree's length is set by the far partitions, whose clock pins lie 680 um
-from the die's clock pin. Port budgets count from the mean arrival, with 5%
+The figures are those of the tree stage on the placement of run c22, with the
+flow's estimate of the wires. The tree's length is set by the far partitions,
+whose clock pins lie 680 um from the die's clock pin. Port budgets count from the mean arrival, with 5%
 derates and no common clock path to win back, so on this tree a port path's
 early and late arrivals lie 40 to 90 ps apart. That sets most of the hold
 repair: about 3,000 endpoints miss hold without it, mostly the link registers
@@ -345,8 +354,8 @@ Routing and GDS
 .. image:: images/rsi_cluster.png
    :width: 640
 
-Signals are routed on M2 to M7 and clocks on M4 to M7, with the upper half of
-the tree's levels on a non-default rule of the tree builder. The layout tool's
+Signals are routed on M2 to M7 and clocks on M4 to M7, with every level of the
+tree above the registers' nets on a non-default rule of the tree builder. The layout tool's
 own cures against crosstalk are turned off (``tools/``), since no sign-off
 limit asks for them and they took some 16,000 buffers on nets over the
 partitions. After detailed routing, setup and hold are repaired once more on

@@ -48,10 +48,17 @@ export SCAN_CHAIN_FILE = $(CLUSTER_BUILD)/scan_chains.txt
 # clock tree: fences released, skew bounded, the partitions' insertion delay
 # from their views; port delays follow the tree before repair
 export PRE_CTS_TCL = $(CLUSTER_SCRIPTS)/cluster_pre_cts.tcl
-export CTS_ARGS = -max_skew 30 -apply_ndr half
+# Every level of the tree but the registers' own nets takes the builder's
+# non-default rule, and the root is a BUFx24, which brings the partitions'
+# clock pins from about 520 to 445 ps at the slow corner.
+export CTS_ARGS = -max_skew 30 -apply_ndr full -root_buf BUFx24_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CLUSTER_SCRIPTS)/cluster_post_cts.tcl
-export HOLD_SLACK_MARGIN = 0
+# A hold margin just under 0 keeps the repair from padding ends that already
+# meet hold. At 0 the repair after global routing put 9,045 delay cells on 138
+# failing ends, nearly all of them on paths that met. Ends left within 1 ps
+# are closed on the extracted routes.
+export HOLD_SLACK_MARGIN = -1
 
 # sign-off's extraction reads the link inputs a few ps worse than the flow's
 export SETUP_SLACK_MARGIN = 5
