@@ -86,6 +86,8 @@ partition-views: partition-final
 	$(call partition_view,slow)
 	$(call partition_view,fast)
 	$(call partition_view,typical)
+	python3 $(REPO_ROOT)/scripts/partition_supply_segments.py --lef $(PARTITION_VIEWS)/rsi_partition.lef \
+	  --def $(PARTITION_BUILD)/final.def
 	rm -rf $(PARTITION_HANDOFF) && mkdir -p $(PARTITION_HANDOFF)/sdc
 	cp $(PARTITION_BUILD)/final.gds $(PARTITION_HANDOFF)/rsi_partition.gds
 	cp $(PARTITION_BUILD)/final.def $(PARTITION_HANDOFF)/rsi_partition.def
