@@ -22,6 +22,11 @@ sdc = ["constraints/rsi_partition/shift.sdc"]
 name = "bist"
 sdc = ["constraints/rsi_partition/bist.sdc"]
 
+# the workload's peak, with every link streaming and every port reading
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
