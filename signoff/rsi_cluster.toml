@@ -153,9 +153,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain changes clock domain or enters a partition"
 
+[power]
+# the workload's peak, with every link streaming and every port reading
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 # bumps of 16 um on a 50 um grid centred on the die, VDD and VSS alternating,
 # each fed at every M9 strap of its net under it
-[power]
 sources.VDD = [
   ["M9", 4.68, 15.45], ["M9", 9.88, 15.45], ["M9", 15.08, 15.45], ["M9", 103.48, 15.45],
   ["M9", 108.68, 15.45], ["M9", 113.88, 15.45], ["M9", 202.28, 15.45], ["M9", 207.48, 15.45],
