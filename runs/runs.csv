@@ -76,3 +76,4 @@ r15,partition,sign-off,64.4,0,9.5,,0,3100,19480
 r16,partition,sign-off,64.4,0,9.5,,0,3100,19480
 c22,cluster,whole sign-off,6.3,0,8.6,,4,7105,56642
 c22,cluster,second whole sign-off,6.3,0,8.6,,4,7105,56642
+r17,partition,sign-off,64.4,0,9.5,,0,3100,19480

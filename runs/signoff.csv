@@ -17,6 +17,8 @@ rsi_cluster,synth_cells,23300
 rsi_cluster,timed_endpoints,92101
 rsi_cluster,wire_length_um,1.00446e+06
 rsi_partition,bench_lost_cycles_per_step,56
+rsi_partition,bench_peak_end_ns,4376
+rsi_partition,bench_peak_start_ns,648.5
 rsi_partition,bench_read_latency_cycles,6
 rsi_partition,bench_write_latency_cycles,6
 rsi_partition,cell_area_um2,3100.41
@@ -28,7 +30,7 @@ rsi_partition,hold_slack_ns,0.009518
 rsi_partition,max_delays_ns,11
 rsi_partition,multicycles,19
 rsi_partition,period_ns,1
-rsi_partition,power_mw,53.8435
+rsi_partition,power_mw,54.8648
 rsi_partition,setup_slack_ns,0.06436
 rsi_partition,synth_cells,15207
 rsi_partition,timed_endpoints,37920
