@@ -156,11 +156,11 @@ cluster-checks: $(CLUSTER_BUILD)/placed.def $(REPO_ROOT)/scripts/cluster_checks.
 	  $(call layout_script,$(REPO_ROOT)/scripts/cluster_checks.tcl,$(CLUSTER_BUILD)/checks.log)
 	grep -E '^(check|scan chains)' $(CLUSTER_BUILD)/checks.log
 
-# static drop from the bumps at the peak load, with each partition at the
-# power of its own peak-load estimate. It is read behind the clock tree:
-# before it, each clock gate drives all its registers' clock pins alone, and
-# the drop gathers at the gates.
-PARTITION_POWER_MW ?= 35
+# static drop from the bumps at the peak load, with each partition at its own
+# sign-off run's power at the peak (54.9 mW at SS). It is read behind the
+# clock tree: before it, each clock gate drives all its registers' clock pins
+# alone, and the drop gathers at the gates.
+PARTITION_POWER_MW ?= 55
 
 cluster-ir: cluster-cts $(REPO_ROOT)/scripts/cluster_ir.tcl
 	cd $(CLUSTER_BUILD) && CLUSTER_DB=$(CLUSTER_RESULTS)/4_cts.odb CLUSTER_BUILD=$(CLUSTER_BUILD) \

@@ -1,5 +1,6 @@
 # bump plan: a 50 um grid centred on the die, VDD and VSS alternating in both
-# directions, each 16 um bump fed at every M9 strap of its net under it;
+# directions, each 16 um bump fed along every M9 strap of its net under it,
+# one point a strap width across the pad;
 # written as the sign-off configuration's power sources
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -8,6 +9,7 @@ set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 set pitch 50.0
 set bump 16.0
+set strap_width 1.6
 
 set columns [expr {int($width / $pitch) + 1}]
 set rows [expr {int($height / $pitch) + 1}]
@@ -35,7 +37,9 @@ for {set j 0} {$j < $rows} {incr j} {
     set fed 0
     foreach strap $straps($net) {
       if {abs($strap - $x) <= $bump / 2.0} {
-        lappend points($net) [format {["M9", %.2f, %.2f]} $strap $y]
+        for {set step [expr {-$bump / 2.0 + $strap_width / 2.0}]} {$step < $bump / 2.0} {set step [expr {$step + $strap_width}]} {
+          lappend points($net) [format {["M9", %.2f, %.2f]} $strap [expr {$y + $step}]]
+        }
         incr fed
       }
     }

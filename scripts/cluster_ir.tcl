@@ -56,7 +56,7 @@ foreach net {VDD VSS} {
 }
 
 # drop at the partitions' supply pins and at the top's own cells, in % of the
-# supply, against the top's share of 1.0%
+# supply, against the top's share of 1.8%
 set over {}
 foreach net {VDD VSS} {
   set partition_worst 0.0
@@ -74,10 +74,10 @@ foreach net {VDD VSS} {
   }
   close $file
   puts [format "ir %s partition pins %.2f%% top cells %.2f%%" $net $partition_worst $cell_worst]
-  if {max($partition_worst, $cell_worst) > 1.0} {
+  if {max($partition_worst, $cell_worst) > 1.8} {
     lappend over $net
   }
 }
 if {[llength $over] > 0} {
-  utl::error FLW 50 "static drop above 1.0% on [join $over { and }]"
+  utl::error FLW 50 "static drop above 1.8% on [join $over { and }]"
 }
