@@ -197,7 +197,7 @@ M9.
    * - M7
      - vertical straps over strips and partitions, VDD and VSS 0.256 um apart
      - 0.544 um
-     - 10.8 um
+     - 5.4 um
    * - M8
      - horizontal bump mesh, VDD and VSS 1.0 um apart
      - 1.6 um
@@ -218,46 +218,86 @@ drop in their rails; at 5.4 um they see under 1% (run c13).
 The bumps lie on a 50 um grid centred on the die, 28 columns by 4 rows from
 (8.046, 15.450) um, VDD and VSS alternating in both directions, VDD at the
 south-west corner. Each bump is 16 um wide and feeds every M9 strap of its net
-that lies under it, 172 feed points for each net.
+that lies under it along the whole pad, at ten points 1.6 um apart on each
+strap, 1,720 feed points for each net.
 ``scripts/cluster_bumps.tcl`` writes them, with the placed view, as the
 sign-off configuration's ``power.sources`` (``build/rsi_cluster/bumps.toml``).
 
-The drop from the bumps is estimated by ``scripts/cluster_ir.tcl`` at a peak
-load: every register of the top toggling at 0.2 of its clock, each partition
-at 35 mW (about its own peak-load estimate, with 3 mW in each bank), 304 mW in
-all at 0.63 V. It is read behind the flow's stock clock tree, because before
-the tree each clock gate drives the clock pins of all its registers alone, and
-the estimate then shows the drop gathered at the gates (1.3% at the top's
-cells in run c14). The kit gives M8 and M9 no resistance, so they are set to
-the extraction rules' 8.4 and 8.9 ohm per um of minimum-width wire.
+Static drop
+~~~~~~~~~~~
 
-.. list-table::
+The partitions draw nearly all of the top's supply current. In the
+workload's peak phase each takes 54.9 mW at SS (its own sign-off run, r17),
+87 mA on each net at 0.63 V, or 3.3 W/mm2 over its outline, while the top's
+own cells take about 26 mW. The top's share of the drop is 1.8%, 11.3 mV at
+0.63 V (*Plan*, Power).
+
+The sign-off command's solver attaches a hardened block's current at the
+centre of each of its supply pin shapes. With the partition's M6 stripes
+given as one shape each, every partition's current entered the top's grid at
+19 points on its vertical centre line, and the M6 between those points and
+the nearest M7 crossing carried all of it. In the partition the current
+enters each stripe through its 30 M5-M6 via columns, 5.4 um apart, so a
+stripe carries only the current between two crossings, about 0.27 mA over
+10.8 um, which drops less than 0.5 mV. The partition's abstract therefore
+gives each stripe as 30 abutting segments, one for each via column
+(``scripts/partition_supply_segments.py``), and the solver attaches the
+current where the partition takes it.
+
+The stages were split with the command's own solver script on c22 (the run's
+average at TT, 455 mW, 29.0 mV on VDD) by making one stage ideal at a time
+(0.0001 ohm a square or a cut). The command sets the kit's resistance on
+every layer and via: M6 0.38 and M7 to M9 0.401 ohm a square, V6 and V7 8.2
+and V8 6.3 ohm a cut. The stages do not add, because the current moves when
+one of them is taken out.
+
+.. list-table:: VDD drop on c22 with one stage made ideal (mV)
    :header-rows: 1
 
-   * - Net
-     - At the partitions' supply pins
-     - At the top's cells
-   * - VDD
-     - 0.65%
-     - 0.74%
-   * - VSS
-     - 0.55%
-     - 0.81%
+   * - Stage made ideal
+     - Stripes as one shape
+     - Stripes in segments
+   * - none
+     - 29.0
+     - 7.4
+   * - M1 to M5 and their vias
+     - 28.2
+     -
+   * - M6, the partitions' pin stripes
+     - 6.3
+     - 6.3
+   * - V6
+     - 27.0
+     -
+   * - M7
+     - 21.9
+     - 4.7
+   * - M8 and V7
+     - 18.9
+     - 3.6
+   * - M9, V8 and the bump feed
+     - 19.9
+     - 3.4
 
-The top's share is 1.0%. At the partitions' pins the estimate reaches it at
-about 55 mW per partition, and at 80 mW it reads 1.45% and fails.
+With the pins in segments, M7, M8 and M9 set the drop in about equal parts.
+M7 may be no wider than 0.544 um, so its straps went from 10.8 to 5.4 um per
+net. That doubles the M6 to M7 crossings over each partition to some 570 and
+halves the M7 resistance, and it costs no routing, since the top's signals
+use 108 um of M7 over all eight partitions (c22). Each bump now feeds every
+M9 strap of its net along the whole pad. M8 and M9 keep 1.6 um straps at
+5.2 um: the LEF asks 1.0 um between wires that wide, so wider straps would
+add little metal.
 
-Sign-off reads much more on the routed top (c22, *Top sign-off*, Whole run on
-c22): 4.14% on VDD and 3.67% on VSS at the partitions' pins, and up to 1.51%
-at the top's own cells, with each partition at its own run's 53.84 mW and 455
-mW in all. Its inputs differ from the estimate's: 53.84 mW a partition
-against 35, the routed database against the tree's, the kit's resistances set
-on every layer and via, and each bump fed at one point of each strap under it
-against a whole 16 um pad (five points along each strap under the pad still
-read 3.70%). Which of these makes most of the gap has not been traced. This
-grid misses the top's 1.0% share; a mesh and strap plan with more metal and
-cuts over the partitions is open work, to be judged with sign-off's own
-``ir`` item rather than with the estimate.
+On c23, with this grid, the command's solver script reads 5.61 mV (0.89%)
+on VDD at SS over the peak phase with each partition at its run's 54.9 mW
+and 465 mW in all. The worst point has moved to the top's own cells in the
+north strip, where the drop reads 5.2 mV even without the partitions.
+
+The flow's own estimate (``make cluster-ir``, ``scripts/cluster_ir.tcl``)
+reads the drop behind the clock tree at a peak load of its own, every
+register of the top toggling at 0.2 of its clock and each partition at 55 mW,
+and fails above 1.8%. It only screens a grid before routing. The figures that
+count are sign-off's ``ir`` item on the routed top.
 
 Placement
 ~~~~~~~~~

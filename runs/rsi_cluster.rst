@@ -51,8 +51,7 @@ estimates.
    * - *c15 to c22: clock tree, routing and GDS*
      - c15 to c22
      - tree against the partitions' latency, fences released before it, no
-       crosstalk cures, delay cells for hold, repair on the extracted routes;
-       the present layout
+       crosstalk cures, delay cells for hold, repair on the extracted routes
    * - *d01 to d07: the stage logs of c15 to c19*
      - c15 to c19, d06
      - which log holds which run; the trial on the partition's placed views,
@@ -61,8 +60,12 @@ estimates.
      - c20, c21
      - a margin in the route hook alone wins nothing; the margin moves to
        every repair from the tree on (c22)
+   * - *c23 and c24: the new grid, the abstract's supply segments and fewer hold cells*
+     - c23, c24
+     - M7 at 5.4 um, bumps fed along the pad, no hold padding, global
+       routing's hold left to the extracted routes; the present layout
    * - *Top sign-off*
-     - c19, c22
+     - c19, c22, c24
      - sign-off of the routed top in two parts; pending rows for the
        partitions' scan inputs and the gate-level assertion
    * - *Top checks on bad inputs*
