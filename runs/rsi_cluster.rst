@@ -64,6 +64,11 @@ estimates.
      - c23, c24
      - M7 at 5.4 um, bumps fed along the pad, no hold padding, global
        routing's hold left to the extracted routes; the present layout
+   * - *Trunk trials: a hand-built clock trunk on c22's and c23's placements*
+     - t1 to t4, c23f3
+     - a balanced trunk on M6 and M7 under a wide rule: 313 ps at the
+       partitions' pins and a quarter fewer hold cells, 0.47 ps of routed
+       hold; not adopted
    * - *Top sign-off*
      - c19, c22, c24
      - sign-off of the routed top in two parts; pending rows for the
