@@ -286,8 +286,9 @@ If ``done`` is 0, the 65-bit scan is repeated, since every Capture-DR loads
 the status again. The BIST passed when ``done`` is 1 and all 64 fail bits are
 0. Otherwise each fail bit that is 1 names a failing macro.
 
-The run takes the following times at 1.0 GHz, from the rising edge of ``tck``
-that leaves Update-DR with ``start`` = 1.
+The run takes the following times at 1.0 GHz on an idle block, counted from
+the rising edge of ``tck`` that leaves Update-DR with ``start`` = 1. A ``clk``
+edge is numbered from the first rising edge of ``clk`` after that ``tck`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -295,40 +296,52 @@ that leaves Update-DR with ``start`` = 1.
    * - Event
      - Time after that edge
    * - every partition takes its banks (``srch_req_ready`` low)
-     - 5 ``clk`` cycles
+     - at the 4th ``clk`` edge
    * - every partition ends its March C- and releases the banks
-     - 2,572 ``clk`` cycles (2,567 with the banks taken)
+     - at the 2,569th ``clk`` edge, 2,565 cycles with the banks taken
    * - ``done`` set in the core domain
-     - 2,573 ``clk`` cycles
+     - at the 2,571st ``clk`` edge
    * - ``done`` through the TAP's synchronizer
      - 2,640 ns, 66 ``tck`` cycles at 25 MHz
    * - a Capture-DR of MBIST_STATUS reads ``done`` = 1
      - from the next rising edge of ``tck`` in Capture-DR
 
-With the wait of 100 ``tck`` cycles (4 us), the status scan captures 114
-``tck`` cycles after that edge, 48 cycles after ``done`` has reached the TAP.
-A slower ``clk`` stretches the run in proportion, and the status must then be
-polled.
+A partition that still has bank reads or writes in flight when the start
+arrives lets them finish before its March C- begins, so the run is longer by
+the cycles that takes (two in the testbench's run below). With the wait of
+100 ``tck`` cycles (4 us), the status scan captures 113 ``tck`` cycles after
+the start edge, 47 cycles after ``done`` has reached the TAP. A slower ``clk``
+stretches the run in proportion, and the status must then be polled.
 
 A core reset during the run stops it and clears ``done``, so a status read
 after it shows ``done`` = 0 until BIST is started again. A reset of the TAP
 during the run, by ``trst_n`` or by ``tms``, does not stop it. The results are
 read once MBIST_STATUS has been scanned in again.
 
-The sequence and the times were matched against the testbench's ``bist`` run
-on the final netlists of the second whole sign-off runs (the c22 top with the
-r16 partition), which is the check ``bist`` of ``make checks`` and passes
-(``BENCH PASS``, 47,242 cycles). The testbench's TAP driver applies the
-sequence above, except that it scans each value of ``start`` twice and checks
-the second capture, and it polls the status every 1,000 ``clk`` cycles. The
-times were read from a repeat of that run with a monitor on the TAP pins,
-``srch_req_ready`` and the two ``done`` registers, which the repository does
-not keep. In that run the first status scan captured 1.84 us after the start
-and read ``done`` = 0, and the second captured at 6.04 us and read ``done``
-= 1 with no fail bit. With one stuck bit injected into one macro of each
-partition, the status read 0x8010024009002005, which is ``done`` and the eight
-expected fail bits. After ``trst_n`` was pulsed in mid-run, the run ended
-normally and IDCODE read 0x15253001.
+The sequence above was run on the final netlists of the top c24 and the
+partition r17, as their flows wrote them, with the cells' functions and no
+timing. A small bench drove the reset, the scans of ``start`` = 1 and the
+status scan listed above, and a monitor recorded ``srch_req_ready``,
+``start`` and the two ``done`` registers. The times in the table come from
+that run. The IR scan gave 1, 0, 1, 0 on ``tdo``, and the status scan read
+``done`` = 1 with no fail bit. The bench and the monitor are not kept in the
+repository.
+
+The check ``bist`` of ``make checks``, run on the same two netlists in place
+of those of the whole sign-off runs, passes (``BENCH PASS``, 47,242 cycles).
+Its testbench applies the sequence above, except that it scans each value of
+``start`` twice and checks the second capture, and it polls the status every
+1,000 ``clk`` cycles. Its first run starts in mid-traffic, and with the same
+monitor the banks were released at the 2,571st edge and ``done`` was set at
+the 2,573rd, two cycles later than on the idle block, while ``done`` still
+reached the TAP 2,640 ns after the start. The first status scan captured
+1.84 us after the start and read ``done`` = 0, and the second captured at
+6.04 us and read ``done`` = 1 with no fail bit. With one stuck bit injected
+into one macro of each partition, the status matched 0x8010024009002005,
+which is ``done`` and the eight expected fail bits. After ``trst_n`` was
+pulsed in mid-run, the run ended normally and IDCODE read 0x15253001. The
+testbench on the RTL of ``c39a305``, with the same monitor, gave the same
+edges.
 
 Not implemented
 ---------------
