@@ -16,9 +16,9 @@ Views
 ``build/views/rsi_partition`` and ``build/views/rsi_cluster``. Every view is
 made from the routed database that the level's flow leaves (``6_final.odb``)
 or from the files written with it, so the target remakes the views after a
-new layout. The layout tool runs
-one session at a time with 4 threads. On the partition layout signed off as
-r16 and the top of c22 the whole target took 1.5 minutes.
+new layout. The layout tool runs one session at a time with 4 threads. On
+the top of c24 the target took 2.4 minutes. The partition's views of r17 were
+already up to date, and they take half a minute.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +178,7 @@ the sense alternates along a chain. Every flip-flop captures on the rising
 edge of its clock, and every lockup latch is transparent while its clock is
 low, so it holds the last bit of one domain through the high phase.
 
-.. list-table:: Chains of the views run on r16 and c22
+.. list-table:: Chains of the views run on r17 and c24
    :header-rows: 1
 
    * - Level
@@ -197,13 +197,13 @@ low, so it holds the last bit of one domain through the high phase.
      - 58, of which 48 in the partitions
      - ``clk`` 38,897, ``ring_clk`` 927, ``tck`` 2
 
-On r16 and c22 the traced lists were compared with the lists that the scan
+On r17 and c24 the traced lists were compared with the lists that the scan
 stitch wrote at placement and were equal, element for element and in the same
 order, so the later stages of the flow changed no chain. The top's chains are
 within 0.12% of their mean length.
 
 The tester shifts with ``scan_en`` and ``test_mode`` at 1 and ``clk`` and
-``ring_clk`` at 100 MHz. One top chain (chain 19 in the list of c22) also
+``ring_clk`` at 100 MHz. One top chain (chain 19 in the list of c24) also
 holds the two ``tck`` registers of the BIST done synchronizer, so ``tck`` must
 be pulsed with ``clk`` while that chain shifts. The scan-shift check of
 ``make checks`` does so.
@@ -211,7 +211,7 @@ be pulsed with ``clk`` while that chain shifts. The scan-shift check of
 Clock pins and insertion delays
 -------------------------------
 
-.. list-table:: Clock pins in the LEF views of r16 and c22
+.. list-table:: Clock pins in the LEF views of r17 and c24
    :header-rows: 1
 
    * - Level
@@ -251,8 +251,8 @@ parasitics, under the sign-off's ``func`` constraints with their
 ``BUFx4_ASAP7_75t_R`` driver at the port and without the 5% derates. The
 registers are every register of the level that the rising edge clocks, apart
 from the macros and partitions, which are given on their own lines. The
-figures come from the views run on r16 and c22. ``make views`` on the
-partition's later grid, with the same c22 top, gave the same figures.
+figures come from the views run on r17 and c24. The partition's figures
+equal those of r16, since r17 differs from it only in supply vias.
 
 .. list-table::
    :header-rows: 1
@@ -280,36 +280,38 @@ partition's later grid, with the same c22 top, gave the same figures.
    * - top
      - ``clk``
      - 6,121 registers
-     - 756.9 / 784.1 / 798.8
-     - 401.3 / 419.0 / 431.7
+     - 697.2 / 735.7 / 754.3
+     - 376.2 / 408.5 / 420.3
    * - top
      - ``clk``
      - 8 partition ``clk`` pins
-     - 441.4 / 450.6 / 457.1
-     - 239.2 / 251.6 / 265.9
+     - 370.9 / 382.0 / 391.1
+     - 212.2 / 221.2 / 235.5
    * - top
      - ``ring_clk``
      - 215 registers
-     - 773.8 / 779.9 / 787.2
-     - 472.1 / 478.2 / 488.2
+     - 714.7 / 732.0 / 734.0
+     - 427.4 / 437.7 / 441.4
    * - top
      - ``ring_clk``
      - 8 partition ``ring_clk`` pins
-     - 689.0 / 694.1 / 700.6
-     - 430.0 / 433.7 / 440.2
+     - 634.4 / 638.2 / 642.6
+     - 377.6 / 388.6 / 397.9
    * - top
      - ``tck``
      - 114 registers
-     - 435.4 / 438.8 / 440.8
-     - 259.7 / 260.7 / 261.5
+     - 428.5 / 429.4 / 430.2
+     - 253.6 / 256.7 / 258.1
 
 The partitions' registers see ``clk`` at the partition's pin plus the
-partition's own insertion, 450.6 + 322.9 = 773.5 ps at SS on average, against
-784.1 ps at the top's registers, so the top's tree is balanced against the
-partitions' within 11 ps of mean arrival (2 ps at FF). The chip's clock tree
-should balance the block's ``clk`` pin as a sink with the insertion delay
-above, which the Liberty views carry, so that the port budgets below hold
-against the chip's registers.
+partition's own insertion, 382.0 + 322.9 = 704.9 ps at SS on average,
+against 735.7 ps at the top's registers, so on average the partitions'
+registers are clocked 31 ps earlier than the top's (22 ps at FF). The top's
+sign-off timing reads the partitions through their timing views, which carry
+that insertion delay, and passes on c24 in every mode (setup +43.6 ps at SS,
+hold +3.7 ps at FF). The chip's clock tree should balance the block's ``clk``
+pin as a sink with the insertion delay above, which the Liberty views carry,
+so that the port budgets below hold against the chip's registers.
 
 Port budgets
 ------------
