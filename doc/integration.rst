@@ -468,7 +468,9 @@ Memory BIST
 
 BIST runs through the TAP with ``clk`` at 1.0 GHz, by the sequence of *TAP
 instructions and registers*, section *BIST through the TAP*. A run takes
-2,573 ``clk`` cycles, and ``done`` reaches the TAP 2,640 ns after the start.
+2,571 ``clk`` cycles on an idle block, and a few more when bank reads or
+writes are still in flight at the start. ``done`` reaches the TAP 2,640 ns
+after the start.
 BIST destroys the windows' contents, so every core loads its window again
 afterwards.
 
@@ -502,13 +504,15 @@ The block's supply mesh is on M8 (horizontal) and M9 (vertical), 1.6 um
 straps at 5.2 um for each net. The bumps lie on a 50 um grid centred on the
 die, 16 um wide, VDD and VSS alternating in both directions, with VDD at the
 south-west corner. On the present die that is 28 columns by 4 rows, 112 bumps,
-from (8.046, 15.450) um. Each bump must land on the M9 straps of its net under
-it.
+from (8.046, 15.450) um. Each bump must connect to every M9 strap of its net
+under it along the whole pad, as the drop figures below assume.
 
 The requirement allows 3% of IR drop on each rail at 1.25 times the peak load,
-which is 2.4% at the simulated peak load, where every core refills and reads
-at once and each SRAM draws 3 mW. The drops of the two levels add, so the
-budget is shared, and both shares are judged at the SS corner:
+which is 2.4% at the simulated peak load. That load is the phase of the
+workload run in which every link streams and every port reads (648.5 to
+4,376 ns), with 3 mW added to each SRAM's own Liberty power. The drops of the
+two levels add, so the budget is shared, and both shares are judged at the SS
+corner:
 
 .. list-table::
    :header-rows: 1
@@ -527,10 +531,11 @@ budget is shared, and both shares are judged at the SS corner:
      - 2.4%
 
 The drop in the package and in the chip's bumps is outside the block's share.
-The last recorded figures predate the move to the SS corner and to this split:
-0.33% inside the partition (r16) and 4.14% from the bumps to the partitions'
-pins (c22, whole sign-off run). The top misses its share, and its grid is
-open work.
+The partition's whole sign-off run on r17 reads 0.41% (2.6 mV) of its 0.6%,
+with 54.9 mW over the peak phase. For the top, the sign-off command's drop
+script run alone on c23, whose grid c24 shares, reads 0.89% on VDD at SS
+against 1.8%, with each partition at 54.9 mW. The top's whole sign-off run on
+c24 is running, and its figure will be entered here when it ends.
 
 Not analysed
 ------------
@@ -542,10 +547,11 @@ has to cover them.
   top, and sign-off has no noise check, so no net of either level has been
   checked for coupled noise or for delay change by coupling.
 * DRC on the whole layout. Sign-off draws its deck on a sample of windows:
-  36 of the partition's 176 and 521 of the top's 2,603. The four ``M4.S.2``
-  markers inside the partitions, open on their pending row, were found by the
-  top's windows and by the one rule run alone over the partition's whole
-  GDS, not by the partition's own sample.
+  36 of the partition's 176 and, in the whole run on c22, 521 of the top's
+  2,603. The top's windows on c22 found four ``M4.S.2`` markers inside the
+  partitions that the partition's own sample had missed. That one rule, run
+  alone over the partition's whole GDS, marks 18 edges on r16 and none on
+  r17. The rest of the deck has been drawn on the sampled windows only.
 * The SRAM's timing. ``fakeram_256x64`` has a typical timing view only, derated
   by 10% each way at every corner. Every slack through a bank, the banks'
   delays inside the Liberty views, and the 3 mW of each bank in power and IR
@@ -557,7 +563,8 @@ has to cover them.
   cluster-checks``, the shift through every chain on the final netlists
   (``make checks``) and the chain lists of these views.
 
-The design's own open misses stand in ``signoff/pending`` with their
-figures: the top's IR drop, the ``M4.S.2`` markers and the flat timing across
-the hierarchy (setup 6 ps short at SS). The block is not signed off until they
-are closed.
+Two of the design's own misses stand open in ``signoff/pending``. The flat
+timing across the hierarchy, last recorded on c22, was 6 ps short of setup at
+SS. The row of the shared drop still gives the figures of r16 and c22. The
+block is not signed off until the top's whole run on c24 ends in ``SIGNOFF
+PASS`` and both rows are closed.
