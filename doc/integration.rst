@@ -87,21 +87,17 @@ parasitics differ only in the order of their nodes. Sign-off extracts its own
 parasitics, so delays read from the views can differ slightly from the
 sign-off figures.
 
-The partition's two abstracts differ in their supply pins. The one that the
-top is built and signed off on, written by ``make partition-views`` into
-``build/rsi_partition/views`` and copied to ``build/rsi_partition/handoff``,
-gives each M6 supply stripe as 30 abutting segments, one centred on each of
-the partition's M5-M6 via columns (``scripts/partition_supply_segments.py``).
-The segments together cover the stripe. They are needed because the sign-off
-command's drop solver attaches a hardened block's current at the centre of
-each of its supply pin shapes. With whole stripes each partition's current
-entered the top's grid at 19 points on its vertical centre line, and not at
-its via columns (the top's floorplan document, section *Static drop*). A drop
-analysis of the top that attaches current in the same way must use the
-segmented abstract. The partition LEF that ``make views`` writes comes
-straight from the routed database and still gives each stripe as one shape,
-20 VSS and 19 VDD stripes against 600 and 570 segments. In every other shape
-the two abstracts are equal.
+The partition's abstract gives each M6 supply stripe as 30 abutting
+segments, one centred on each of the partition's M5-M6 via columns
+(``scripts/partition_supply_segments.py``), 570 VDD and 600 VSS segments in
+all. The segments together cover the stripe. They are needed because the
+sign-off command's drop solver attaches a hardened block's current at the
+centre of each of its supply pin shapes. With whole stripes each partition's
+current entered the top's grid at 19 points on its vertical centre line, and
+not at its via columns (the top's floorplan document, section *Static drop*).
+A drop analysis of the top that attaches current in the same way must use
+this abstract. ``make views`` writes the same file as the one the top is
+built and signed off on (``build/rsi_partition/views``).
 
 The kit has no layout of ``fakeram_256x64``. Its 64 instances are empty cells
 in the GDS, and the chip's GDS must take the memory's own layout in their

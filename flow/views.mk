@@ -36,13 +36,18 @@ $(VIEWS_PARTITION)/rsi_partition.gds $(VIEWS_PARTITION)/rsi_partition.v \
 	cp $< $@
 
 # abstracts
-$(VIEWS_PARTITION)/rsi_partition.lef: $(VIEWS_PARTITION_RESULTS)/6_final.odb $(VIEWS_ROOT)/scripts/views_abstract.tcl
-$(VIEWS_CLUSTER)/rsi_cluster.lef: $(VIEWS_CLUSTER_RESULTS)/6_final.odb $(VIEWS_ROOT)/scripts/views_abstract.tcl
+views_abstract = mkdir -p $(@D)/logs && cd $(@D)/logs && VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_DB=$< VIEWS_LEF=$@ \
+  $(call layout_script,$(VIEWS_ROOT)/scripts/views_abstract.tcl,$(@D)/logs/abstract.log)
 
-$(VIEWS_PARTITION)/rsi_partition.lef $(VIEWS_CLUSTER)/rsi_cluster.lef:
-	mkdir -p $(@D)/logs
-	cd $(@D)/logs && VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_DB=$< VIEWS_LEF=$@ \
-	  $(call layout_script,$(VIEWS_ROOT)/scripts/views_abstract.tcl,$(@D)/logs/abstract.log)
+# the partition's supply stripes as segments, one for each M5-M6 via column,
+# as in the abstract that the top is built with
+$(VIEWS_PARTITION)/rsi_partition.lef: $(VIEWS_PARTITION_RESULTS)/6_final.odb $(VIEWS_ROOT)/scripts/views_abstract.tcl \
+    $(VIEWS_ROOT)/scripts/partition_supply_segments.py
+	$(views_abstract)
+	python3 $(VIEWS_ROOT)/scripts/partition_supply_segments.py --lef $@ --def $(VIEWS_PARTITION_RESULTS)/6_final.def
+
+$(VIEWS_CLUSTER)/rsi_cluster.lef: $(VIEWS_CLUSTER_RESULTS)/6_final.odb $(VIEWS_ROOT)/scripts/views_abstract.tcl
+	$(views_abstract)
 
 # timing views and parasitics, one corner a session
 $(VIEWS_PARTITION)/rsi_partition_%.lib $(VIEWS_PARTITION)/rsi_partition_%.spef: \
