@@ -554,21 +554,82 @@ of the two levels add, so the limit is shared:
      - At 0.63 V
    * - partition
      - partition grid pins to the cells and macros
-     - 1.4%
-     - 8.8 mV
+     - 0.6%
+     - 3.8 mV
    * - top
      - bumps to the partition grid pins
-     - 1.0%
-     - 6.3 mV
+     - 1.8%
+     - 11.3 mV
    * - total
-     - 
+     -
      - 2.4%
      - 15.1 mV
 
-Each active SRAM counts 3 mW, so the macros draw 24 mW in each partition and
-192 mW in the cluster at the peak load. The logic's share comes from the
-workload run's activity. The kit gives M8 and M9 no resistance, so the top's
-figure counts only M7 and the vias below it and is low by the mesh's share.
+The first split gave the partition 1.4% and the top 1.0%. The routed partition
+then read 0.33% (r15) and the first routed top 4.14% (c22), both at the typical
+corner and over the whole workload run, so the larger share went to the top.
+The partition keeps nearly twice its measured drop, and the total is
+unchanged.
+
+Power and drop are judged at the SS corner (0.63 V), whose timing the drop
+erodes. At the same power the drop in percent grows with the inverse square of
+the supply, so a load reads about (0.70 / 0.63)^2 = 1.23 times the typical
+corner's drop at SS. Each active SRAM counts 3 mW, so the macros draw 24 mW in
+each partition and 192 mW in the cluster at the peak load. Sign-off adds the
+3 mW to each macro's own Liberty power. The logic's share comes from the
+workload run's activity on the final netlist. Sign-off takes the kit's
+resistance on every layer and via, M8 and M9 included.
+
+Power window
+~~~~~~~~~~~~
+
+The peak load is the phase of the workload run in which every link streams and
+every port reads. The testbench prints its bounds as two figures.
+``peak_start_ns`` is the first clock edge by which every link has carried a
+beat and every port has taken a read, and ``peak_end_ns`` is where the
+pictures and the reads stop (648.5 ns and 4,376.0 ns of the run's 6,575 ns).
+Both sign-off configurations take power between them, so bring-up, the
+configuration writes and the read sweeps after the streams are left out.
+
+The top counts each partition at the power of the partition's own whole run,
+so the top is judged after that run on the same layout. A top run made while
+the partition's whole run was of an older layout counted the partitions at
+nothing (26.5 mW in all on c22).
+
+The figures below are sign-off's power and IR items at SS, run once with the
+window and once over the whole workload run, on the partition r17 and the top
+c23. The partition's window figures equal those of its whole run on r17. For
+the top's whole-run figure a copy of the configuration counts each partition
+at its own whole-run average of 52.37 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Peak window
+     - Whole run
+     - Drop at the peak, VDD / VSS
+     - Drop over the whole run, VDD / VSS
+   * - partition (r17)
+     - 54.86 mW
+     - 52.37 mW
+     - 0.41% / 0.41%
+     - 0.41% / 0.41%
+   * - top, partitions included (c23)
+     - 464.5 mW
+     - 437.9 mW
+     - 0.89% / 0.87%
+     - 0.70% / 0.64%
+
+In the partition the macros draw 46.7 mW in both cases, and the logic rises
+from 5.7 mW over the whole run to 8.2 mW in the window. The partition's worst
+point is at bank 0's macro, so its drop moves by less than 0.001%. The top's
+own cells rise from 18.9 mW to 25.6 mW, and its worst point is among them in
+the north strip, so its drop rises by a quarter. At the peak the two levels
+add to 1.30% on VDD against 2.4%, or 1.62% at 1.25 times the load against 3%.
+The project's own check ``ir_drop_shared`` adds the drops of the two levels'
+whole runs and fails where either run took its power at another corner than
+SS.
 
 Test
 ----
