@@ -598,7 +598,7 @@ nothing (26.5 mW in all on c22).
 
 The figures below are sign-off's power and IR items at SS, run once with the
 window and once over the whole workload run, on the partition r17 and the top
-c23. The partition's window figures equal those of its whole run on r17. For
+c24. The partition's window figures equal those of its whole run on r17. For
 the top's whole-run figure a copy of the configuration counts each partition
 at its own whole-run average of 52.37 mW.
 
@@ -615,7 +615,7 @@ at its own whole-run average of 52.37 mW.
      - 52.37 mW
      - 0.41% / 0.41%
      - 0.41% / 0.41%
-   * - top, partitions included (c23)
+   * - top, partitions included (c24)
      - 464.5 mW
      - 437.9 mW
      - 0.89% / 0.87%
