@@ -262,6 +262,15 @@ Every mutant that survives changes nothing that a port shows:
        a reset, a load or the end of BIST
      - They are stale for three cycles after the clear, while every count is
        still 0, so every read in those cycles is empty in any case.
+   * - The last of those stages (``common_last_delayed``) alone kept through
+       a reset, a load or the end of BIST
+     - It keeps its old value for one cycle after a load or the end of BIST,
+       and then takes the cleared value of the stage before it (in a reset,
+       from the second cycle on). Its only reader takes the minimum of it and
+       the four-group count stage, which the same clear sets to empty, so the
+       run stays empty in that cycle whatever the old value. A sequential
+       proof of the prefetch unit against a copy with this change, from two
+       reset cycles, found every output equal.
 
 Own checks
 ----------
