@@ -288,10 +288,12 @@ M9 strap of its net along the whole pad. M8 and M9 keep 1.6 um straps at
 5.2 um: the LEF asks 1.0 um between wires that wide, so wider straps would
 add little metal.
 
-On c23, with this grid, the command's solver script reads 5.61 mV (0.89%)
-on VDD at SS over the peak phase with each partition at its run's 54.9 mW
-and 465 mW in all. The worst point has moved to the top's own cells in the
-north strip, where the drop reads 5.2 mV even without the partitions.
+With this grid the whole sign-off run on c24 reads 0.89% (5.59 mV) on VDD
+and 0.87% (5.47 mV) on VSS at SS over the peak phase, with each partition at
+its run's 54.9 mW and 464.5 mW in all. The worst point has moved to the top's
+own cells in the north strip, where the drop reads 5.2 mV even without the
+partitions (the solver script on c23, whose grid is the same). Together with
+the partition's 0.41% the drop is 1.30% of the 2.4% allowed.
 
 The flow's own estimate (``make cluster-ir``, ``scripts/cluster_ir.tcl``)
 reads the drop behind the clock tree at a peak load of its own, every
@@ -421,7 +423,7 @@ cells are at most 28% of the top's, and each scan chain, traced in the layout
 from ``scan_in`` to ``scan_out``, holds the flops of its list and is within 2%
 of the mean length. ``make cluster-route-check`` routes the placed top
 globally, M2 to M7 with the platform's 25% margin, leaving out the core clock's
-unbuilt net, and fails on overflow. ``make cluster-ir`` fails above the 1.0%
+unbuilt net, and fails on overflow. ``make cluster-ir`` fails above the 1.8%
 share. ``make cluster-early`` runs the sign-off command's early checks on the
 placed DEF.
 

@@ -528,10 +528,9 @@ corner:
 
 The drop in the package and in the chip's bumps is outside the block's share.
 The partition's whole sign-off run on r17 reads 0.41% (2.6 mV) of its 0.6%,
-with 54.9 mW over the peak phase. For the top, the sign-off command's drop
-script run alone on c23, whose grid c24 shares, reads 0.89% on VDD at SS
-against 1.8%, with each partition at 54.9 mW. The top's whole sign-off run on
-c24 is running, and its figure will be entered here when it ends.
+with 54.9 mW over the peak phase. The top's whole sign-off run on c24 reads 0.89% on VDD and 0.87% on VSS at
+SS against 1.8%, with each partition at 54.9 mW and 464.5 mW in all, so the
+two levels together reach 1.30% of the 2.4% allowed (``make checks``).
 
 Not analysed
 ------------
@@ -543,8 +542,8 @@ has to cover them.
   top, and sign-off has no noise check, so no net of either level has been
   checked for coupled noise or for delay change by coupling.
 * DRC on the whole layout. Sign-off draws its deck on a sample of windows:
-  36 of the partition's 176 and, in the whole run on c22, 521 of the top's
-  2,603. The top's windows on c22 found four ``M4.S.2`` markers inside the
+  36 of the partition's 176 and, in the whole runs on c22 and c24, 521 of
+  the top's 2,603. The top's windows on c22 found four ``M4.S.2`` markers inside the
   partitions that the partition's own sample had missed. That one rule, run
   alone over the partition's whole GDS, marks 18 edges on r16 and none on
   r17. The rest of the deck has been drawn on the sampled windows only.
@@ -559,8 +558,13 @@ has to cover them.
   cluster-checks``, the shift through every chain on the final netlists
   (``make checks``) and the chain lists of these views.
 
-Two of the design's own misses stand open in ``signoff/pending``. The flat
-timing across the hierarchy, last recorded on c22, was 6 ps short of setup at
-SS. The row of the shared drop still gives the figures of r16 and c22. The
-block is not signed off until the top's whole run on c24 ends in ``SIGNOFF
-PASS`` and both rows are closed.
+Both levels' whole sign-off runs end in ``SIGNOFF PASS`` (r17 and c24). One
+of the design's own checks stands open in ``signoff/pending``: flat timing
+across the hierarchy misses hold by 13 ps at FF on a link input of c24, since
+it counts the input budgets from the mean arrival of the partitions'
+registers and the top's together, which lie 22 ps apart at FF. Paths between
+the levels that the top's sign-off times through the partition's views are
+met there; the flat figure is the one the chip's own flat sign-off will see,
+so an integrator timing the cluster flat must expect that miss until the tree
+balances both register sets. The block is not signed off while that row is
+open.

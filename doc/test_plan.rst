@@ -271,6 +271,13 @@ Every mutant that survives changes nothing that a port shows:
        run stays empty in that cycle whatever the old value. A sequential
        proof of the prefetch unit against a copy with this change, from two
        reset cycles, found every output equal.
+   * - The bank's capture register clocked every cycle instead of after a
+       read (``capture_enable`` stuck at 1, a control mutant of the top's run
+       on c24)
+     - Not analysed. The capture register then also takes the macro's
+       output after writes and idle cycles; whether any later stage reads it
+       then has not been traced, and no test kills it. It is a listed
+       weakness.
 
 Own checks
 ----------

@@ -80,3 +80,4 @@ r17,partition,sign-off,64.4,0,9.5,,0,3100,19480
 c23,cluster,route,20.4,0,4.0,,0,,48361
 c24,cluster,route,52.9,0,2.7,,0,,45435
 c24,cluster,sign-off timing,43.6,0,3.7,,,,45435
+c24,cluster,whole sign-off,43.6,0,3.7,,0,5927,45435

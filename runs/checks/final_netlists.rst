@@ -52,3 +52,33 @@ listed without load are each partition's unused full-adder carry
 (``_23776_/CON``). The shared IR check fails on the top's drop. Both stand in
 ``signoff/pending``. The scan-path check passes in all seven mode and level
 items, and fails on its bad input (*Own checks on their bad inputs*).
+
+Third round: r17 and c24
+------------------------
+
+``make checks`` on the final netlists of the whole runs r17 and c24 (3.6
+minutes) ends with 59 passed and 5 failed:
+
+.. code-block:: text
+
+   CHECK reset_x_netlist PASS 0 unknown control outputs in 8096 samples
+   CHECK scan_balance_rsi_cluster PASS 32 chains of 1244 to 1246 flops, 0.12% from the mean of 1244.6 (at most 2%)
+   CHECK scan_paths_rsi_cluster_func PASS 32 scan inputs reach 32 scan flops and 0 lockup latches, 32 scan outputs, all with scan enable at 0 and outputs from chain ends alone
+   CHECK flat_func_SS PASS setup -0.000 ns, hold 0.002 ns, 0 drivers without parasitics
+   CHECK flat_func_FF FAIL setup 0.089 ns, hold -0.013 ns, 0 drivers without parasitics
+   CHECK slvt_rsi_cluster PASS 0.0% (0 of 45435 cells, at most 28%)
+   CHECK partition_utilization PASS 53.8% on the routed layout (54 +- 2)
+   CHECK ir_drop_shared PASS VDD 0.41 (share 0.6) + 0.89 (share 1.8) = 1.30% (1.25x: 1.62%); VSS 0.41 (share 0.6) + 0.87 (share 1.8) = 1.28% (1.25x: 1.60%); at most 2.4% (3% at 1.25x)
+   CHECK bist_final PASS BENCH PASS
+
+The five failures are flat timing at FF in every mode: hold misses by 13 ps
+from the link input ``row_picture[0]`` to a link register of the top. The
+flat run counts the input budget from the mean arrival of every register,
+the partitions' included, and on c24 the partitions' registers see the clock
+22 ps before the top's at FF, so the budget moves earlier than the top's own
+sign-off counts it. The setup miss of c22 is gone with the surplus hold cells
+(SS setup reads 0.0 ps, printed as -0.000). The flat-timing row stays in
+``signoff/pending``; the shared drop passes and its row is closed. The bad
+inputs were not run again in this round: neither the checks nor their cases
+changed, except the shared drop's, whose bad case was run when it changed
+(*Own checks on their bad inputs*).
