@@ -370,16 +370,17 @@ rate. Each entry costs 164 flip-flops and its share of the head multiplexer,
 about 76 um2 of cells or 141 um2 of core at 54%. Going from 8 to 16 entries
 grows the partition's core by about 7%, and going to 4 shrinks it by about 3%,
 which makes the depth the parameter that moves the partition's size most. The
-routed layouts keep the depth at 8: with the top's own 56,642 placed cells the
-cluster places 212,482, against the 200,000 of the requirements, and a deeper
-FIFO would only widen the gap (run record *Refill FIFO depth and cell
-count*).
+routed layouts keep the depth at 8, frozen with the RTL and the outline: the
+cluster places 201,275 cells (c24), against the 200,000 of the requirements,
+and a deeper FIFO would only widen the gap (run record *Refill FIFO depth and
+cell count*).
 
 Sizes
 -----
 
-The cell counts are estimates until the first synthesis. The partition's
-23,000 cells are mostly the aligner's multiplexers and the pipeline registers.
+The first plan's cell counts were estimates. The partition's cells are
+mostly the aligner's multiplexers and the pipeline registers. The table of
+placed cells below gives the corrected sizes, from the routed layouts.
 
 .. list-table:: Partition flip-flops, as elaborated from the RTL
    :header-rows: 1
@@ -406,28 +407,35 @@ The cell counts are estimates until the first synthesis. The partition's
 
 The top elaborates to about 6,470 flip-flops, 115 of them in the TAP.
 
-.. list-table:: Cells (estimate)
+.. list-table:: Placed cells, planned at first and routed (r17, c24)
    :header-rows: 1
 
    * - Level
-     - Cells
+     - First plan
+     - Routed
      - Main parts
    * - partition
      - 23,000
-     - 4,200 flip-flops, 6,700 aligner multiplexers (512 bits of word
-       rotation and 448 bits of pixel shift, about seven 2:1 cells each), FIFO
-       and write multiplexers, about 690 port buffers, hold buffers at the
-       bank pins
+     - 19,480
+     - 15,050 design cells (4,195 flip-flops, the aligner's multiplexers),
+       1,983 repair cells, 1,444 hold cells, 722 port buffers, 275 clock
+       cells
    * - top
      - 16,000, likely 20,000 or more
-     - 5,350 port buffers, 6,470 flip-flops, 4,900 crossbar select cells,
-       wire repeaters
+     - 45,435
+     - 23,127 design cells (6,470 flip-flops, crossbar selects), 9,188 repair
+       cells along the links, 7,161 hold cells, 5,268 port buffers, 681 clock
+       cells
    * - placed
      - about 200,000
-     - 8 x 23,000 + 16,000, and 64 macros
+     - 201,275
+     - 8 x 19,480 + 45,435, and 64 macros
 
-The top's 16,000 is the first estimate. Counted from its ports and its data
-path it comes to 20,000 or more, which the first synthesis settles.
+Taps, end caps and fill are left out (``scripts/cell_report.py`` on the
+routed DEFs). The top is nearly three times the first estimate, because the
+links cross the die on wires of up to 1.3 mm that need repeaters, and the
+port budgets, counted from the tree's mean arrival, need hold cells on the
+port paths.
 
 .. list-table:: Signal pins
    :header-rows: 1
