@@ -424,18 +424,16 @@ The top elaborates to about 6,470 flip-flops, 115 of them in the TAP.
      - 16,000, likely 20,000 or more
      - 45,435
      - 23,127 design cells (6,470 flip-flops, crossbar selects), 9,188 repair
-       cells along the links, 7,161 hold cells, 5,268 port buffers, 681 clock
-       cells
+       cells, 7,161 hold cells, 5,268 port buffers, 681 clock cells
    * - placed
      - about 200,000
      - 201,275
      - 8 x 19,480 + 45,435, and 64 macros
 
 Taps, end caps and fill are left out (``scripts/cell_report.py`` on the
-routed DEFs). The top is nearly three times the first estimate, because the
-links cross the die on wires of up to 1.3 mm that need repeaters, and the
-port budgets, counted from the tree's mean arrival, need hold cells on the
-port paths.
+routed DEFs). The top is nearly three times the first estimate. Its repair
+buffers drive wires across a die 1.37 mm wide, and the port budgets, counted
+from the tree's mean arrival, need hold cells on the port paths.
 
 .. list-table:: Signal pins
    :header-rows: 1
