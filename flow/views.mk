@@ -24,6 +24,14 @@ views: $(VIEWS_ALL)
 	grep -h '^chain' $(VIEWS_PARTITION)/rsi_partition.chains $(VIEWS_CLUSTER)/rsi_cluster.chains | \
 	  awk '{print $$8}' | sort -n | uniq -c
 
+# A clean checkout lays out both levels first. The top's flow takes the
+# partition's routed views, which partition-views writes with its layout.
+$(addprefix $(VIEWS_PARTITION_RESULTS)/6_final.,odb gds v def) &:
+	$(MAKE) -C $(VIEWS_ROOT) partition-views
+
+$(addprefix $(VIEWS_CLUSTER_RESULTS)/6_final.,odb gds v) &: | $(VIEWS_PARTITION_RESULTS)/6_final.odb
+	$(MAKE) -C $(VIEWS_ROOT) cluster-final
+
 # layouts and netlists as the flows wrote them
 $(VIEWS_PARTITION)/rsi_partition.gds: $(VIEWS_PARTITION_RESULTS)/6_final.gds
 $(VIEWS_PARTITION)/rsi_partition.v: $(VIEWS_PARTITION_RESULTS)/6_final.v
