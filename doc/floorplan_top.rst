@@ -365,27 +365,31 @@ the repair on the extracted routes mends only the ends that miss, to 0 ps.
 
    * - Clock
      - Latency at the slow corner
-     - Skew of the tree
+     - Spread
    * - ``clk``, the top's registers
-     - 808 ps on average
-     - 22 ps, gated branches aside
+     - 697 to 754 ps, 736 ps on average
+     - 57 ps, gated branches included
    * - ``clk``, partitions' clock pins
-     - 434 to 453 ps
-     - partitions' own insertion delay 333 to 341 ps
-   * - ``ring_clk``
-     - 802 to 897 ps
-     - 14 ps, gated branches aside
+     - 371 to 391 ps
+     - partitions' own insertion delay 323 ps on average
+   * - ``ring_clk``, the top's registers
+     - 715 to 734 ps
+     - 19 ps
    * - ``tck``
-     - 506 ps
-     - 1 ps
+     - 429 to 430 ps
+     - 2 ps
 
-The figures are those of the tree stage on the placement of run c22, with the
-flow's estimate of the wires. The tree's length is set by the far partitions,
-whose clock pins lie 680 um from the die's clock pin. Port budgets count from the mean arrival, with 5%
-derates and no common clock path to win back, so on this tree a port path's
-early and late arrivals lie 40 to 90 ps apart. That sets most of the hold
-repair: about 3,000 endpoints miss hold without it, mostly the link registers
-behind the ``row_`` inputs and the ``srch_`` outputs. A port buffer that lacks
+The figures are those of the routed c24 with its extracted parasitics (the
+views run, *Integration notes*). At the tree stage, on the flow's estimate
+of the wires, the partitions' clock pins lay at 442 to 464 ps and the top's
+registers at 823 ps on average (c23, whose tree c24 keeps). The tree's
+length is set by the far partitions, whose clock pins lie 680 um from the
+die's clock pin. Port budgets count from the mean arrival, with 5% derates
+and no common clock path to win back, so on this tree a port path's early
+and late arrivals lie 40 to 90 ps apart (measured on c22). That sets most of
+the hold repair: 3,320 endpoints miss hold without it at the tree stage of
+c23, mostly the link registers behind the ``row_`` inputs and the ``srch_``
+outputs. A port buffer that lacks
 hold is first swapped for one of the platform's delay cells
 (``HB1xp67`` to ``HB4xp67``) where setup keeps 30 ps; these cells are freed for
 the layout alone, and hold repair uses them too.
