@@ -274,10 +274,18 @@ Every mutant that survives changes nothing that a port shows:
    * - The bank's capture register clocked every cycle instead of after a
        read (``capture_enable`` stuck at 1, a control mutant of the top's run
        on c24)
-     - Not analysed. The capture register then also takes the macro's
-       output after writes and idle cycles; whether any later stage reads it
-       then has not been traced, and no test kills it. It is a listed
-       weakness.
+     - The capture register then also loads in cycles after writes and idle
+       cycles, but only two registers read it, each at the one edge after a
+       read's capture, when both versions hold the same word. A segment read
+       enables all eight banks together (``bank_read`` is one bit copied
+       eight times), and the aligner's rotation register loads only with
+       ``rotate_valid``, one edge after that capture; a read whose clamp is
+       empty enables no bank, and its stale word is masked to zero by
+       ``shift_keep`` before the output register. The BIST compares a bank's
+       mismatch only with ``check[2]``, three edges after the read is chosen,
+       which is the edge after the capture. In test mode the register loads
+       every cycle in both versions. Traced by reading the RTL of the bank,
+       the read port, the aligner and the BIST sequencer; no proof was run.
 
 Own checks
 ----------

@@ -48,6 +48,7 @@ CLUSTER_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_AS
 CLUSTER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CLUSTER_CONFIG) WORK_HOME=$(CLUSTER_BUILD)/flow \
   REPO_ROOT=$(REPO_ROOT) CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_PARTITION_GDS=$(CLUSTER_PARTITION_GDS) \
+  CLUSTER_PARTITION_CLOCKS="$(CLUSTER_PARTITION_CLOCKS)" \
   $(CLUSTER_PARTITION) \
   NUM_CORES=$(CLUSTER_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(CLUSTER_DONT_USE)" $(CLUSTER_LAYOUT_HOOKS) \
   -o $(CLUSTER_RESULTS)/1_2_yosys.v -o $(CLUSTER_RESULTS)/1_2_yosys.sdc
@@ -90,8 +91,21 @@ $(CLUSTER_RESULTS)/hooks.place: $(addprefix $(REPO_ROOT)/scripts/cluster_,place.
 	rm -f $(CLUSTER_RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@
 
+# the mean clock arrival of the partition's registers from its clock pin, at
+# each corner, on its routed tree; the tree's balance step reads it
+PARTITION_FINAL_DB = $(REPO_ROOT)/build/rsi_partition/flow/results/asap7/rsi_partition/base/6_final.odb
+CLUSTER_PARTITION_CLOCKS = $(CLUSTER_BUILD)/partition/clocks_slow.txt $(CLUSTER_BUILD)/partition/clocks_fast.txt
+
+$(CLUSTER_BUILD)/partition/clocks_%.txt: $(PARTITION_ABSTRACT)/rsi_partition_%.spef $(PARTITION_FINAL_DB) \
+    $(REPO_ROOT)/scripts/views_clocks.tcl $(REPO_ROOT)/constraints/rsi_partition/func.sdc
+	mkdir -p $(@D)
+	cd $(@D) && VIEWS_THREADS=$(CLUSTER_THREADS) VIEWS_CORNER=$* VIEWS_PARTITION_LIB= \
+	  VIEWS_DB=$(PARTITION_FINAL_DB) VIEWS_SPEF=$< \
+	  VIEWS_SDC=$(REPO_ROOT)/constraints/rsi_partition/func.sdc VIEWS_CLOCKS=$@ \
+	  $(call layout_script,$(REPO_ROOT)/scripts/views_clocks.tcl,$(@D)/clocks_$*.log)
+
 $(CLUSTER_RESULTS)/hooks.cts: $(addprefix $(REPO_ROOT)/scripts/cluster_,pre_cts.tcl post_cts.tcl timing.tcl) \
-    $(CLUSTER_PARTITION_FAST_LIB)
+    $(CLUSTER_PARTITION_FAST_LIB) $(CLUSTER_PARTITION_CLOCKS)
 	rm -f $(CLUSTER_RESULTS)/4_1_cts.odb
 	touch $@
 
@@ -126,10 +140,11 @@ cluster-final: cluster-route $(CLUSTER_PARTITION_GDS)
 	cp $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_BUILD)/final.def
 	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_BUILD)/final.gds
 
-# the whole sign-off run of the routed top, after the partition's own
+# the whole sign-off run of the routed top, after the partition's own;
+# SIGNOFF_FLAGS adds --release or --record
 CLUSTER_SIGNOFF_JOBS ?= 8
 cluster-signoff: cluster-final
-	cd $(REPO_ROOT) && signoff run signoff/rsi_cluster.toml -j $(CLUSTER_SIGNOFF_JOBS)
+	cd $(REPO_ROOT) && signoff run signoff/rsi_cluster.toml -j $(CLUSTER_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # placed view, timing and a global route of the placed cells
 cluster-export: $(CLUSTER_BUILD)/placed.def

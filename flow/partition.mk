@@ -98,10 +98,11 @@ partition-views: partition-final
 	cp $(addprefix $(REPO_ROOT)/constraints/rsi_partition/,common.sdc func.sdc capture.sdc shift.sdc bist.sdc) \
 	  $(PARTITION_HANDOFF)/sdc/
 
-# the whole sign-off run of the routed partition
+# the whole sign-off run of the routed partition; SIGNOFF_FLAGS adds --release
+# or --record
 PARTITION_SIGNOFF_JOBS ?= 8
 partition-signoff: partition-final
-	cd $(REPO_ROOT) && signoff run signoff/rsi_partition.toml -j $(PARTITION_SIGNOFF_JOBS)
+	cd $(REPO_ROOT) && signoff run signoff/rsi_partition.toml -j $(PARTITION_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # placed view, held to the flow's own checks
 $(PARTITION_BUILD)/placed.def: partition-place

@@ -48,6 +48,9 @@ export SCAN_CHAIN_FILE = $(CLUSTER_BUILD)/scan_chains.txt
 # clock tree: fences released, skew bounded, the partitions' insertion delay
 # from their views; port delays follow the tree before repair
 export PRE_CTS_TCL = $(CLUSTER_SCRIPTS)/cluster_pre_cts.tcl
+# the partition's own register insertion at each corner, against which the
+# tree step balances the partitions' registers with the top's
+export CLUSTER_PARTITION_CLOCKS
 # Every level of the tree but the registers' own nets takes the builder's
 # non-default rule, and the root is a BUFx24, which brings the partitions'
 # clock pins from about 520 to 445 ps at the slow corner.
