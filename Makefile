@@ -16,7 +16,7 @@ help:
 	@echo "make model      protocol models (outside CI)"
 	@echo "make ci         the checks that every landing runs"
 	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command and own checks"
-	@echo "                (SIGNOFF_FLAGS=\"--release --record\" for a release run that records its figures)"
+	@echo "                (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the release bars)"
 	@echo "make views      hand-off views of both levels from their routed databases, in build/views"
 
 # testbench
