@@ -360,6 +360,21 @@ ends that already meet hold: after global routing it put 9,045 delay cells on
 on the same routes before the repair. A margin just under 0 stops that, and
 the repair on the extracted routes mends only the ends that miss, to 0 ps.
 
+The builder balances each partition's clock pin by the partition's view,
+within its 30 ps skew bound, which left the partitions' registers 22 ps
+before the top's at FF and 31 ps at SS on the extracted routes of c24. The
+top's own timing does not see that gap, but timing across the hierarchy
+counts the port budgets from the mean arrival of all the cluster's
+registers, 84% of them inside the partitions, and lost its hold margin on the
+link inputs to it. So a balance step follows the tree: it reads each
+partition's mean register insertion at each corner from the partition's own
+routed tree (``scripts/views_clocks.tcl``, one corner per session) and puts
+one or two buffers of the ``BUFx2`` to ``BUFx12f`` family ahead of each
+partition's clock pin, sized so that at FF the partition's registers come
+6 ps after the top's on the flow's estimate. On c25 it added 10 buffers,
+10 to 31 ps at FF and 22 to 69 ps at SS, and the flat check passes hold at
+FF by 1 ps (*c25*).
+
 .. list-table::
    :header-rows: 1
 
@@ -367,29 +382,33 @@ the repair on the extracted routes mends only the ends that miss, to 0 ps.
      - Latency at the slow corner
      - Spread
    * - ``clk``, the top's registers
-     - 697 to 754 ps, 736 ps on average
-     - 57 ps, gated branches included
-   * - ``clk``, partitions' clock pins
-     - 371 to 391 ps
-     - partitions' own insertion delay 323 ps on average
+     - 697 to 753 ps, 734 ps on average (FF: 408 ps)
+     - 56 ps, gated branches included
+   * - ``clk``, partitions' clock pins, balance buffers included
+     - 407 to 449 ps (FF: 237 to 253 ps)
+     - partitions' own insertion delay 323 ps on average (FF: 165 ps)
    * - ``ring_clk``, the top's registers
-     - 715 to 734 ps
-     - 19 ps
+     - 718 to 734 ps
+     - 16 ps
    * - ``tck``
-     - 429 to 430 ps
+     - 430 to 431 ps
      - 2 ps
 
-The figures are those of the routed c24 with its extracted parasitics (the
-views run, *Integration notes*). At the tree stage, on the flow's estimate
-of the wires, the partitions' clock pins lay at 442 to 464 ps and the top's
+The figures are those of the routed c25 with its extracted parasitics
+(``make -f flow/views.mk views`` on the layouts that ``make signoff`` built
+from commit ``d04ccbe``, *Integration notes*). The partitions' registers
+come on average 2.7 ps after the top's at FF and 19 ps after at SS (c24:
+22 ps and 31 ps before). At the tree stage of c23, before the balance
+step, on the flow's estimate of the wires, the partitions' clock pins lay at
+442 to 464 ps and the top's
 registers at 823 ps on average (c23, whose tree c24 keeps). The tree's
 length is set by the far partitions, whose clock pins lie 680 um from the
 die's clock pin. Port budgets count from the mean arrival, with 5% derates
 and no common clock path to win back, so on this tree a port path's early
 and late arrivals lie 40 to 90 ps apart (measured on c22). That sets most of
 the hold repair: 3,320 endpoints miss hold without it at the tree stage of
-c23, mostly the link registers behind the ``row_`` inputs and the ``srch_``
-outputs. A port buffer that lacks
+c23 (2,337 on c25), mostly the link registers behind the ``row_`` inputs and
+the ``srch_`` outputs. A port buffer that lacks
 hold is first swapped for one of the platform's delay cells
 (``HB1xp67`` to ``HB4xp67``) where setup keeps 30 ps; these cells are freed for
 the layout alone, and hold repair uses them too.

@@ -18,7 +18,9 @@ made from the routed database that the level's flow leaves (``6_final.odb``)
 or from the files written with it, so the target remakes the views after a
 new layout. The layout tool runs one session at a time with 4 threads. On
 the top of c24 the target took 2.4 minutes. The partition's views of r17 were
-already up to date, and they take half a minute.
+already up to date, and they take half a minute. On the layouts of r17 and
+c25 that ``make signoff`` built, both levels' views took 1.8 minutes with 3
+threads (``VIEWS_THREADS=3``).
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +192,7 @@ the sense alternates along a chain. Every flip-flop captures on the rising
 edge of its clock, and every lockup latch is transparent while its clock is
 low, so it holds the last bit of one domain through the high phase.
 
-.. list-table:: Chains of the views run on r17 and c24
+.. list-table:: Chains of the views run on r17 and c25
    :header-rows: 1
 
    * - Level
@@ -209,13 +211,14 @@ low, so it holds the last bit of one domain through the high phase.
      - 58, of which 48 in the partitions
      - ``clk`` 38,897, ``ring_clk`` 927, ``tck`` 2
 
-On r17 and c24 the traced lists were compared with the lists that the scan
-stitch wrote at placement and were equal, element for element and in the same
-order, so the later stages of the flow changed no chain. The top's chains are
+On r17 and c24, and again on r17 and c25, the traced lists were compared
+with the lists that the scan stitch wrote at placement and were equal,
+element for element and in the same order (all 4 and all 32 chains), so the
+later stages of the flow changed no chain. The top's chains are
 within 0.12% of their mean length.
 
 The tester shifts with ``scan_en`` and ``test_mode`` at 1 and ``clk`` and
-``ring_clk`` at 100 MHz. One top chain (chain 19 in the list of c24) also
+``ring_clk`` at 100 MHz. One top chain (chain 19 in the lists of c24 and c25) also
 holds the two ``tck`` registers of the BIST done synchronizer, so ``tck`` must
 be pulsed with ``clk`` while that chain shifts. The scan-shift check of
 ``make checks`` does so.
@@ -263,7 +266,7 @@ parasitics, under the sign-off's ``func`` constraints with their
 ``BUFx4_ASAP7_75t_R`` driver at the port and without the 5% derates. The
 registers are every register of the level that the rising edge clocks, apart
 from the macros and partitions, which are given on their own lines. The
-figures come from the views run on r17 and c24. The partition's figures
+figures come from the views run on r17 and c25. The partition's figures
 equal those of r16, since r17 differs from it only in supply vias.
 
 .. list-table::
@@ -292,36 +295,39 @@ equal those of r16, since r17 differs from it only in supply vias.
    * - top
      - ``clk``
      - 6,121 registers
-     - 697.2 / 735.7 / 754.3
-     - 376.2 / 408.5 / 420.3
+     - 696.5 / 734.3 / 752.6
+     - 375.9 / 407.7 / 420.0
    * - top
      - ``clk``
      - 8 partition ``clk`` pins
-     - 370.9 / 382.0 / 391.1
-     - 212.2 / 221.2 / 235.5
+     - 407.4 / 430.2 / 449.2
+     - 236.9 / 245.3 / 252.6
    * - top
      - ``ring_clk``
      - 215 registers
-     - 714.7 / 732.0 / 734.0
-     - 427.4 / 437.7 / 441.4
+     - 717.9 / 732.7 / 734.1
+     - 429.0 / 437.2 / 440.5
    * - top
      - ``ring_clk``
      - 8 partition ``ring_clk`` pins
-     - 634.4 / 638.2 / 642.6
-     - 377.6 / 388.6 / 397.9
+     - 638.0 / 642.6 / 646.1
+     - 380.4 / 392.3 / 401.9
    * - top
      - ``tck``
      - 114 registers
-     - 428.5 / 429.4 / 430.2
-     - 253.6 / 256.7 / 258.1
+     - 429.6 / 430.6 / 431.4
+     - 254.0 / 257.3 / 258.7
 
 The partitions' registers see ``clk`` at the partition's pin plus the
-partition's own insertion, 382.0 + 322.9 = 704.9 ps at SS on average,
-against 735.7 ps at the top's registers, so on average the partitions'
-registers are clocked 31 ps earlier than the top's (22 ps at FF). The top's
-sign-off timing reads the partitions through their timing views, which carry
-that insertion delay, and passes on c24 in every mode (setup +43.6 ps at SS,
-hold +3.7 ps at FF). The chip's clock tree should balance the block's ``clk``
+partition's own insertion, 245.3 + 165.1 = 410.4 ps at FF on average,
+against 407.7 ps at the top's registers, so on average the partitions'
+registers are clocked 2.7 ps later than the top's at FF (430.2 + 322.9 =
+753.1 against 734.3 ps, 19 ps later, at SS). The top's tree puts a balance
+buffer or two ahead of each partition's clock pin for that (*Floorplan of
+the top*, Clock tree); on c24, without them, the partitions' registers came
+22 ps (FF) and 31 ps (SS) earlier. The top's sign-off timing reads the
+partitions through their timing views, which carry that insertion delay, and
+passes on c25 in every mode (setup +41.2 ps at SS, hold +0.9 ps at FF). The chip's clock tree should balance the block's ``clk``
 pin as a sink with the insertion delay above, which the Liberty views carry,
 so that the port budgets below hold against the chip's registers.
 
