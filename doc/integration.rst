@@ -226,7 +226,7 @@ be pulsed with ``clk`` while that chain shifts. The scan-shift check of
 Clock pins and insertion delays
 -------------------------------
 
-.. list-table:: Clock pins in the LEF views of r17 and c24
+.. list-table:: Clock pins in the LEF views of r17 and c25
    :header-rows: 1
 
    * - Level
@@ -534,9 +534,11 @@ corner:
 
 The drop in the package and in the chip's bumps is outside the block's share.
 The partition's whole sign-off run on r17 reads 0.41% (2.6 mV) of its 0.6%,
-with 54.9 mW over the peak phase. The top's whole sign-off run on c24 reads 0.89% on VDD and 0.87% on VSS at
-SS against 1.8%, with each partition at 54.9 mW and 464.5 mW in all, so the
-two levels together reach 1.30% of the 2.4% allowed (``make checks``).
+with 54.9 mW over the peak phase. The top's whole sign-off run on c25 reads
+0.90% on VDD and 0.88% on VSS at SS against 1.8%, with each partition at
+54.9 mW and 464.7 mW in all, so the two levels together reach 1.30% of the
+2.4% allowed (``make checks`` of the same ``make signoff``; c24 read 0.89% and
+0.87%).
 
 Not analysed
 ------------
@@ -548,8 +550,8 @@ has to cover them.
   top, and sign-off has no noise check, so no net of either level has been
   checked for coupled noise or for delay change by coupling.
 * DRC on the whole layout. Sign-off draws its deck on a sample of windows:
-  36 of the partition's 176 and, in the whole runs on c22 and c24, 521 of
-  the top's 2,603. The top's windows on c22 found four ``M4.S.2`` markers inside the
+  36 of the partition's 176 and, in the whole runs on c22, c24 and c25, 521
+  of the top's 2,603. The top's windows on c22 found four ``M4.S.2`` markers inside the
   partitions that the partition's own sample had missed. That one rule, run
   alone over the partition's whole GDS, marks 18 edges on r16 and none on
   r17. The rest of the deck has been drawn on the sampled windows only.
@@ -564,13 +566,11 @@ has to cover them.
   cluster-checks``, the shift through every chain on the final netlists
   (``make checks``) and the chain lists of these views.
 
-Both levels' whole sign-off runs end in ``SIGNOFF PASS`` (r17 and c24). One
-of the design's own checks stands open in ``signoff/pending``: flat timing
-across the hierarchy misses hold by 13 ps at FF on a link input of c24, since
-it counts the input budgets from the mean arrival of the partitions'
-registers and the top's together, which lie 22 ps apart at FF. Paths between
-the levels that the top's sign-off times through the partition's views are
-met there; the flat figure is the one the chip's own flat sign-off will see,
-so an integrator timing the cluster flat must expect that miss until the tree
-balances both register sets. The block is not signed off while that row is
-open.
+One ``make signoff`` from a clean checkout (commit ``d04ccbe``) built r17
+and c25 and ended in ``SIGNOFF PASS`` at both levels, and the design's own
+checks passed, 64 of 64, among them flat timing across the hierarchy in every
+mode at SS and FF. ``signoff/pending`` is empty. The hold margins at FF are
+thin: +0.9 ps at the top's sign-off and +1 ps flat, both with the 8 ps hold
+uncertainty of the constraints included; an integrator who times the cluster
+flat with other derates or uncertainty should expect the link inputs
+(``row_data``, ``row_picture``) to be the first to miss.

@@ -375,3 +375,94 @@ The partition's release run (``signoff run signoff/rsi_partition.toml
 --release``, 68 minutes beside the top's run) ends in ``SIGNOFF PASS`` with
 29 checks, ``record`` among them (21 of 21 figures within 2% of r17's). The
 top's release run was not made: a whole top run takes 2.5 hours.
+
+make signoff on c25, from a clean checkout
+------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record CLUSTER_THREADS=12 CLUSTER_SIGNOFF_JOBS=12
+PARTITION_SIGNOFF_JOBS=12`` on a clean clone of commit ``d04ccbe``, with an
+empty home folder and ``build/`` empty, took 3 h 11 min: the partition to
+GDS and its views, the partition's whole run, the top to GDS (c25, *c25*),
+the top's whole run and ``make checks``. Beside it ran ``make ci`` on
+another clone (for its first 11 minutes), ``make checks-bad``, a flat check and
+the views of the same layouts. The partition's run:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 174 s
+   PASS  drc          3 of 3 items passed, 900 s
+   PASS  gatesim      22 of 22 items passed, 988 s
+   PASS  ir           2 of 2 items passed, 1104 s
+   PASS  mutants      2 of 2 items passed, 1113 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS rsi_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The top's run (signoff 1.6d, 2 h 35 min):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 627 s
+           note: compared only with scan_en = 0, test_mode = 0, u_part*/scan_in = 0
+   PASS  gatesim      22 of 22 items passed, 811 s
+   PASS  power        5 of 5 items passed, 1216 s
+           note: each rsi_partition counts with the 54.86 mW of its own run
+   PASS  mutants      2 of 2 items passed, 1265 s
+   PASS  slack        105 of 105 items passed, 1348 s
+   PASS  lvs          7 of 7 items passed, 1797 s
+   PASS  ir           2 of 2 items passed, 2817 s
+   PASS  routing      6 of 6 items passed, 4197 s
+   PASS  drc          3 of 3 items passed, 6734 s
+           note: the deck ran on 521 of the die's 2603 windows; --seed draws others
+           note: 667486 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  exceptions   3 of 3 items passed, 9273 s
+   PASS  clocks       55 of 55 items passed, 9275 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS rsi_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``lock`` was not applicable in either run: the clone had no locked limits
+beside it. The same limits are compared with the lock by ``make ci``'s lock
+step in the working checkout, which passed. ``record`` is not applicable in a
+run that writes the record; the run wrote ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - c24
+     - c25
+   * - Verdict
+     - PASS, 29 passed
+     - PASS, 28 passed (lock not applicable)
+   * - Setup at SS / hold at FF, every 1 GHz mode
+     - +43.6 / +3.7 ps
+     - +41.2 / +0.9 ps
+   * - Hold at SS
+     - not read
+     - +23.2 ps
+   * - Port skew of ``clk`` at SS
+     - 41 ps
+     - 35 ps (limit 50)
+   * - Static drop, VDD, at the peak phase, SS
+     - 0.89%
+     - 0.90% (5.6 mV, limit 1.8%)
+   * - Power, SS, peak phase
+     - 464.5 mW
+     - 464.7 mW
+   * - DRC markers judged
+     - 0
+     - 0
+   * - Placed cells at the top
+     - 45,435
+     - 45,213
+   * - Coverage, lines and branches
+     - 100%, 99.4%
+     - 100%, 99.4%
+   * - Mutants, all and control
+     - 90%, 85%
+     - 90%, 85%
+
+``make checks`` then passed 64 of 64 (*Own checks on the final netlists*,
+fourth round). The worst hold path at FF runs from ``row_data[928]`` to a
+link register; the hold margin of the top fell from 3.7 to 0.9 ps with the
+balance buffers (*c25*). No ECO stage was run, since no check failed.

@@ -81,3 +81,6 @@ c23,cluster,route,20.4,0,4.0,,0,,48361
 c24,cluster,route,52.9,0,2.7,,0,,45435
 c24,cluster,sign-off timing,43.6,0,3.7,,,,45435
 c24,cluster,whole sign-off,43.6,0,3.7,,0,5927,45435
+c25,cluster,route,46.9,0,0.7,,0,,45213
+r17,partition,make signoff,64.4,0,9.5,,0,3100,19480
+c25,cluster,make signoff,41.2,0,0.9,,0,5914,45213

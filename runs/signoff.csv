@@ -4,20 +4,20 @@ rsi_cluster,bench_peak_end_ns,4376
 rsi_cluster,bench_peak_start_ns,648.5
 rsi_cluster,bench_read_latency_cycles,6
 rsi_cluster,bench_write_latency_cycles,6
-rsi_cluster,cell_area_um2,5927.28
+rsi_cluster,cell_area_um2,5913.71
 rsi_cluster,core_area_um2,245262
 rsi_cluster,die_area_um2,247126
 rsi_cluster,excepted_endpoints,2410
 rsi_cluster,exceptions,28
-rsi_cluster,hold_slack_ns,0.003662
+rsi_cluster,hold_slack_ns,0.000942
 rsi_cluster,max_delays_ns,73
 rsi_cluster,multicycles,19
 rsi_cluster,period_ns,1
-rsi_cluster,power_mw,464.524
-rsi_cluster,setup_slack_ns,0.043562
+rsi_cluster,power_mw,464.727
+rsi_cluster,setup_slack_ns,0.041174
 rsi_cluster,synth_cells,23300
 rsi_cluster,timed_endpoints,92101
-rsi_cluster,wire_length_um,996111
+rsi_cluster,wire_length_um,1.00015e+06
 rsi_partition,bench_lost_cycles_per_step,56
 rsi_partition,bench_peak_end_ns,4376
 rsi_partition,bench_peak_start_ns,648.5

@@ -78,3 +78,16 @@ failed. The new line:
    CHECK bad_scan_paths_bad PASS caught a lockup latch that also feeds a data input (tests/cases/scan_paths): 1 faults, first: u_function/D: scan data reaches pin D of DFFHQNx1_ASAP7_75t_R; 1 scan inputs reach 1 scan flops and 1 lockup latches, 1 scan outputs
    CHECK bad_reset_x_rtl PASS caught link entries kept through reset (unreset_link_entry.patch): 6476 unknown control outputs in 8096 samples, first row_ready
    14 passed, 0 failed
+
+Third round
+-----------
+
+``make checks-bad`` as a whole on commit ``d04ccbe`` (13 s, four threads):
+14 passed, 0 failed, each bad input caught by its own verdict. The checks and
+their cases are those of commit ``b85e017``; the shared drop's case now reads
+the shares that its check prints:
+
+::
+
+   CHECK bad_ir_drop_shared PASS caught the target cases in tests/cases/targets: VDD 1.30 (share 0.6) + 1.20 (share 1.8) = 2.50% (1.25x: 3.12%); VSS 1.10 (share 0.6) + 0.90 (share 1.8) = 2.00% (1.25x: 2.50%); at most 2.4% (3% at 1.25x); rsi_partition report states no power corner; rsi_cluster report states no power corner
+   14 passed, 0 failed

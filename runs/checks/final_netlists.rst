@@ -82,3 +82,31 @@ sign-off counts it. The setup miss of c22 is gone with the surplus hold cells
 inputs were not run again in this round: neither the checks nor their cases
 changed, except the shared drop's, whose bad case was run when it changed
 (*Own checks on their bad inputs*).
+
+Fourth round: r17 and c25, in make signoff
+-------------------------------------------
+
+``make checks``, as the last step of the ``make signoff`` run on a clean clone
+of ``d04ccbe`` (*Top sign-off*, make signoff on c25), ends with 64 passed and
+0 failed:
+
+.. code-block:: text
+
+   CHECK reset_x_netlist PASS 0 unknown control outputs in 8096 samples
+   CHECK scan_paths_rsi_cluster_func PASS 32 scan inputs reach 32 scan flops and 0 lockup latches, 32 scan outputs, all with scan enable at 0 and outputs from chain ends alone
+   CHECK flat_func_SS PASS setup -0.000 ns, hold 0.024 ns, 0 drivers without parasitics
+   CHECK flat_func_FF PASS setup 0.114 ns, hold 0.001 ns, 0 drivers without parasitics
+   CHECK slvt_rsi_cluster PASS 0.0% (0 of 45213 cells, at most 28%)
+   CHECK scan_balance_rsi_cluster PASS 32 chains of 1244 to 1246 flops, 0.12% from the mean of 1244.6 (at most 2%)
+   CHECK partition_utilization PASS 53.8% on the routed layout (54 +- 2)
+   CHECK partition_channels PASS 9.40 to 9.40 um, widest u_part5-u_part6 (at most 12 um)
+   CHECK ir_drop_shared PASS VDD 0.41 (share 0.6) + 0.90 (share 1.8) = 1.30% (1.25x: 1.63%); VSS 0.41 (share 0.6) + 0.88 (share 1.8) = 1.29% (1.25x: 1.62%); at most 2.4% (3% at 1.25x)
+   CHECK bist_final PASS BENCH PASS
+
+Flat timing now passes in every mode at both corners: the balance buffers of
+c25 put the partitions' registers 2.7 ps after the top's at FF, and the hold
+at FF on the link inputs rose from -13 ps (c24) to +1 ps. SS setup reads
+0.0 ps, printed as -0.000, as on c24; the check's verdict takes it as met.
+The flat-timing row is gone from ``signoff/pending``, which is now empty.
+The same flat check, run alone in the working checkout on the sign-off
+outputs of that clone (4 minutes, 4 threads), gave the same ten lines.
