@@ -3,7 +3,9 @@ include $(REPO_ROOT)/tools/tools.mk
 include $(REPO_ROOT)/tools/cluster.mk
 
 CLUSTER_BUILD := $(REPO_ROOT)/build/rsi_cluster
-CLUSTER_THREADS ?= 8
+# the layout repeats exactly only at the thread count it was built with; the
+# signed-off top (c25) was built at 12
+CLUSTER_THREADS ?= 12
 CLUSTER_RTL = $(REPO_ROOT)/rtl/rsi_pkg.sv $(filter-out %/rsi_pkg.sv,$(wildcard $(REPO_ROOT)/rtl/*.sv))
 CLUSTER_SDC ?= $(REPO_ROOT)/constraints/rsi_cluster/flow.sdc
 CLUSTER_CONFIG = $(REPO_ROOT)/flow/rsi_cluster/config.mk
