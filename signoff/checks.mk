@@ -3,29 +3,43 @@ include $(CHECKS_ROOT)/tools/checks.mk
 
 CHECKS_THREADS ?= 4
 CHECKS_DIR = $(CHECKS_ROOT)/signoff/checks
-CHECKS_BUILD = $(CHECKS_ROOT)/build/checks
+CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
 CHECKS_RESULTS = $(CHECKS_BUILD)/results
 CHECKS_CASES = $(CHECKS_ROOT)/tests/cases
 RUN_CHECK = python3 $(CHECKS_DIR)/run.py
-SIGNOFF_BUILD = $(CHECKS_ROOT)/build/signoff
+SIGNOFF_BUILD ?= $(CHECKS_ROOT)/build/signoff
 KIT = $(FLOW_HOME)/platforms/asap7
 
-# what the levels hand over
-PARTITION_FINAL_NETLIST ?= $(SIGNOFF_BUILD)/rsi_partition/layout/final.v
-TOP_FINAL_NETLIST ?= $(SIGNOFF_BUILD)/rsi_cluster/layout/final.v
+# what the levels hand over, by default release 1.0's sign-off runs; another release gives its own folders
+PARTITION_SIGNOFF ?= $(SIGNOFF_BUILD)/rsi_partition
+TOP_SIGNOFF ?= $(SIGNOFF_BUILD)/rsi_cluster
+PARTITION_FINAL_NETLIST ?= $(PARTITION_SIGNOFF)/layout/final.v
+TOP_FINAL_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+PARTITION_PARASITICS ?= $(PARTITION_SIGNOFF)/parasitics
+TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
+PARTITION_REPORT ?= $(PARTITION_SIGNOFF)/report.json
+TOP_REPORT ?= $(TOP_SIGNOFF)/report.json
+PARTITION_DEF ?= $(PARTITION_SIGNOFF)/layout/final.def
+TOP_DEF ?= $(TOP_SIGNOFF)/layout/final.def
 PARTITION_SYNTH_NETLIST ?= $(CHECKS_ROOT)/build/rsi_partition/synth.v
 TOP_SYNTH_NETLIST ?= $(CHECKS_ROOT)/build/rsi_cluster/synth.v
 PARTITION_CHAINS ?= $(CHECKS_ROOT)/build/rsi_partition/scan_chains.txt
 TOP_CHAINS ?= $(CHECKS_ROOT)/build/rsi_cluster/scan_chains.txt
-PARTITION_REPORT ?= $(SIGNOFF_BUILD)/rsi_partition/report.json
-TOP_REPORT ?= $(SIGNOFF_BUILD)/rsi_cluster/report.json
-PARTITION_DEF ?= $(SIGNOFF_BUILD)/rsi_partition/layout/final.def
-TOP_DEF ?= $(SIGNOFF_BUILD)/rsi_cluster/layout/final.def
+RTL_DIR ?= $(CHECKS_ROOT)/rtl
+BENCH_DIR ?= $(CHECKS_ROOT)/tb
+CONSTRAINTS_DIR ?= $(CHECKS_ROOT)/constraints
+
+# the checks run in folders of their own, so a relative path is taken from where make was started
+CHECK_PATHS = CHECKS_BUILD SIGNOFF_BUILD PARTITION_SIGNOFF TOP_SIGNOFF PARTITION_FINAL_NETLIST TOP_FINAL_NETLIST \
+  PARTITION_PARASITICS TOP_PARASITICS PARTITION_REPORT TOP_REPORT PARTITION_DEF TOP_DEF PARTITION_SYNTH_NETLIST \
+  TOP_SYNTH_NETLIST PARTITION_CHAINS TOP_CHAINS RTL_DIR BENCH_DIR CONSTRAINTS_DIR
+$(foreach name,$(CHECK_PATHS),$(eval override $(name) := $(abspath $($(name)))))
 
 CHECKS = reset-x reset-x-netlist scan-partition scan-cluster scan-paths flat-timing targets bist
-BAD_CASES = bad-reset-x bad-scan bad-scan-paths bad-flat-timing bad-targets bad-bist
+BAD_CASES = bad-reset-x bad-scan bad-scan-paths bad-flat-timing bad-flat-timing-latch bad-targets bad-bist
 
-.PHONY: checks checks-bad $(addprefix check-,$(CHECKS) bist-synth) $(addprefix check-,$(BAD_CASES))
+.PHONY: checks checks-bad $(addprefix check-,$(CHECKS) bist-synth) $(addprefix check-,$(BAD_CASES)) \
+  prove-prefetch-mutant prove-prefetch-mutant-bad
 
 checks:
 	-$(MAKE) --no-print-directory -k -f $(CHECKS_ROOT)/signoff/checks.mk $(addprefix check-,$(CHECKS))
@@ -52,13 +66,13 @@ $(CELL_COPIES)/models.f: $(CELL_MODELS)
 	done
 	ls $(@D)/*.v > $@
 
-# RTL in the order of the design description
-RTL_FILES = $(addprefix $(CHECKS_ROOT)/,$(shell python3 -c \
+# RTL in the order of the design description, read from RTL_DIR
+RTL_FILES = $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECKS_ROOT)/design.json 2>/dev/null))
 
 # four-state reset: no control output unknown after reset
 RESET_X_RTL = $(RTL_FILES) $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-RESET_X_BENCH = $(CHECKS_ROOT)/tb/rsi_tb_pkg.sv $(CHECKS_ROOT)/tb/fakeram_256x64.sv $(CHECKS_DIR)/reset_x_tb.sv
+RESET_X_BENCH = $(BENCH_DIR)/rsi_tb_pkg.sv $(BENCH_DIR)/fakeram_256x64.sv $(CHECKS_DIR)/reset_x_tb.sv
 RESET_X_NETLIST ?= $(TOP_FINAL_NETLIST) $(PARTITION_FINAL_NETLIST)
 
 check-reset-x:
@@ -72,7 +86,7 @@ check-reset-x:
 check-reset-x-netlist: $(CELL_COPIES)/models.f
 	rm -rf $(CHECKS_BUILD)/reset-x-netlist $(CHECKS_RESULTS)/reset-x-netlist.txt
 	mkdir -p $(CHECKS_BUILD)/reset-x-netlist
-	printf '%s\n' $(CHECKS_ROOT)/rtl/rsi_pkg.sv $(RESET_X_NETLIST) $(RESET_X_BENCH) > $(CHECKS_BUILD)/reset-x-netlist/files.f
+	printf '%s\n' $(RTL_DIR)/rsi_pkg.sv $(RESET_X_NETLIST) $(RESET_X_BENCH) > $(CHECKS_BUILD)/reset-x-netlist/files.f
 	$(RUN_CHECK) --results $(CHECKS_RESULTS)/reset-x-netlist.txt --log $(CHECKS_BUILD)/reset-x-netlist/sim.log \
 	  --folder $(CHECKS_BUILD)/reset-x-netlist --inputs $(RESET_X_NETLIST) --expect reset_x_netlist \
 	  --command '$(call check_netlist_simulation,reset_x_tb,$(CELL_COPIES)/models.f files.f,+check=reset_x_netlist)'
@@ -80,9 +94,9 @@ check-reset-x-netlist: $(CELL_COPIES)/models.f
 check-bad-reset-x:
 	rm -rf $(CHECKS_BUILD)/bad-reset-x $(CHECKS_RESULTS)/bad-reset-x.txt
 	mkdir -p $(CHECKS_BUILD)/bad-reset-x
-	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_BUILD)/bad-reset-x/
+	cp -r $(RTL_DIR)/. $(CHECKS_BUILD)/bad-reset-x/rtl
 	cd $(CHECKS_BUILD)/bad-reset-x && patch -p1 < $(CHECKS_CASES)/reset_x/unreset_link_entry.patch
-	printf '%s\n' $(subst $(CHECKS_ROOT)/rtl/,$(CHECKS_BUILD)/bad-reset-x/rtl/,$(RESET_X_RTL)) $(RESET_X_BENCH) \
+	printf '%s\n' $(subst $(RTL_DIR)/,$(CHECKS_BUILD)/bad-reset-x/rtl/,$(RESET_X_RTL)) $(RESET_X_BENCH) \
 	  > $(CHECKS_BUILD)/bad-reset-x/files.f
 	$(RUN_CHECK) --bad "link entries kept through reset (unreset_link_entry.patch)" \
 	  --results $(CHECKS_RESULTS)/bad-reset-x.txt --log $(CHECKS_BUILD)/bad-reset-x/sim.log \
@@ -92,7 +106,7 @@ check-bad-reset-x:
 # scan shift through every chain, against its chain list
 # $(call scan_shift,NAME,TOP,NETLISTS,CHAIN_LIST_OPTIONS,RUN_OPTIONS)
 scan_shift = rm -rf $(CHECKS_BUILD)/$(1) $(CHECKS_RESULTS)/$(1).txt && mkdir -p $(CHECKS_BUILD)/$(1) && \
-  printf '%s\n' $(CHECKS_ROOT)/tb/rsi_tb_pkg.sv $(CHECKS_ROOT)/tb/fakeram_256x64.sv $(3) $(CHECKS_DIR)/scan_shift_tb.sv \
+  printf '%s\n' $(BENCH_DIR)/rsi_tb_pkg.sv $(BENCH_DIR)/fakeram_256x64.sv $(3) $(CHECKS_DIR)/scan_shift_tb.sv \
     > $(CHECKS_BUILD)/$(1)/files.f && \
   $(RUN_CHECK) --results $(CHECKS_RESULTS)/$(1).txt --log $(CHECKS_BUILD)/$(1)/sim.log --folder $(CHECKS_BUILD)/$(1) \
     --inputs $(3) --name scan_$(2) --own-verdicts $(5) \
@@ -152,9 +166,8 @@ check-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(foreach vt,RVT LVT SLVT,\
 	  --folder $(CHECKS_ROOT) --own-verdicts \
 	  --expect $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat_$(mode)_$(corner))) \
 	  --command '$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,$(mode),$(corner),\
-	    $(FLAT_TOP_NETLIST),$(FLAT_PARTITION_NETLIST),$(SIGNOFF_BUILD)/rsi_cluster/parasitics/$(corner).spef,\
-	    $(SIGNOFF_BUILD)/rsi_partition/parasitics/$(corner).spef,$(FLAT_PARTITIONS),\
-	    $(CHECKS_ROOT)/constraints/rsi_cluster/$(mode).sdc)))'
+	    $(FLAT_TOP_NETLIST),$(FLAT_PARTITION_NETLIST),$(TOP_PARASITICS)/$(corner).spef,\
+	    $(PARTITION_PARASITICS)/$(corner).spef,$(FLAT_PARTITIONS),$(CONSTRAINTS_DIR)/rsi_cluster/$(mode).sdc)))'
 
 check-bad-flat-timing: $(foreach vt,RVT LVT SLVT,$(LIBERTY_COPIES)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 	rm -rf $(CHECKS_BUILD)/bad-flat-timing $(CHECKS_RESULTS)/bad-flat-timing.txt
@@ -164,6 +177,15 @@ check-bad-flat-timing: $(foreach vt,RVT LVT SLVT,$(LIBERTY_COPIES)/asap7sc7p5t_S
 	  --command '$(call flat_session,func,SS,$(CHECKS_CASES)/flat_timing/top.v,$(CHECKS_CASES)/flat_timing/partition.v,\
 	    $(CHECKS_CASES)/flat_timing/top.spef,$(CHECKS_CASES)/flat_timing/partition.spef,u_part0 u_part1,\
 	    $(CHECKS_CASES)/flat_timing/top.sdc)'
+
+check-bad-flat-timing-latch: $(foreach vt,RVT LVT SLVT,$(LIBERTY_COPIES)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+	rm -rf $(CHECKS_BUILD)/bad-flat-timing-latch $(CHECKS_RESULTS)/bad-flat-timing-latch.txt
+	$(RUN_CHECK) --bad "a latch whose output path misses after it borrows (tests/cases/flat_timing_latch)" \
+	  --results $(CHECKS_RESULTS)/bad-flat-timing-latch.txt --log $(CHECKS_BUILD)/bad-flat-timing-latch/timing.log \
+	  --folder $(CHECKS_ROOT) --own-verdicts --expect flat_func_SS --caught-by 'CHECK flat_func_SS FAIL .* -[0-9.]+ ps from latches' \
+	  --command '$(call flat_session,func,SS,$(CHECKS_CASES)/flat_timing_latch/top.v,\
+	    $(CHECKS_CASES)/flat_timing_latch/partition.v,$(CHECKS_CASES)/flat_timing_latch/top.spef,\
+	    $(CHECKS_CASES)/flat_timing_latch/partition.spef,u_part0 u_part1,$(CHECKS_CASES)/flat_timing_latch/top.sdc)'
 
 # the scan ports' multicycle paths: in every mode at 1 GHz, scan data reaches only scan inputs whose enable is 0,
 # and scan_out only chain ends (scan_paths.tcl)
@@ -180,9 +202,9 @@ check-scan-paths: $(foreach vt,RVT LVT SLVT,$(LIBERTY_COPIES)/asap7sc7p5t_SEQ_$(
 	  --expect $(foreach mode,$(SCAN_PATH_PARTITION_MODES),scan_paths_rsi_partition_$(mode)) \
 	    $(foreach mode,$(SCAN_PATH_TOP_MODES),scan_paths_rsi_cluster_$(mode)) \
 	  --command '$(foreach mode,$(SCAN_PATH_PARTITION_MODES),$(call scan_paths_session,scan_paths_rsi_partition_$(mode),\
-	    rsi_partition,$(PARTITION_FINAL_NETLIST),$(CHECKS_ROOT)/constraints/rsi_partition/$(mode).sdc)) \
+	    rsi_partition,$(PARTITION_FINAL_NETLIST),$(CONSTRAINTS_DIR)/rsi_partition/$(mode).sdc)) \
 	    $(foreach mode,$(SCAN_PATH_TOP_MODES),$(call scan_paths_session,scan_paths_rsi_cluster_$(mode),\
-	    rsi_cluster,$(TOP_FINAL_NETLIST) $(PARTITION_FINAL_NETLIST),$(CHECKS_ROOT)/constraints/rsi_cluster/$(mode).sdc))'
+	    rsi_cluster,$(TOP_FINAL_NETLIST) $(PARTITION_FINAL_NETLIST),$(CONSTRAINTS_DIR)/rsi_cluster/$(mode).sdc))'
 
 check-bad-scan-paths: $(foreach vt,RVT LVT SLVT,$(LIBERTY_COPIES)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 	rm -rf $(CHECKS_BUILD)/bad-scan-paths $(CHECKS_RESULTS)/bad-scan-paths.txt
@@ -213,14 +235,14 @@ check-bad-targets:
 
 # memory BIST of the cluster testbench on netlists: its run passes all 64 macros, then catches a stuck bit
 # that it injects into one of them
-BIST_BENCH_LIST = $(CHECKS_ROOT)/tb/rsi_tb.f
-BIST_BENCH_FILES = $(addprefix $(CHECKS_ROOT)/,$(shell cat $(BIST_BENCH_LIST) 2>/dev/null))
+BIST_BENCH_LIST = $(BENCH_DIR)/rsi_tb.f
+BIST_BENCH_FILES = $(patsubst tb/%,$(BENCH_DIR)/%,$(shell cat $(BIST_BENCH_LIST) 2>/dev/null))
 BIST_BENCH_TOP ?= rsi_tb
 BIST_TEST ?= +test=bist
 
 # $(call bist,RESULT,CHECK,DESIGN_FILES,RUN_OPTIONS)
 bist = rm -rf $(CHECKS_BUILD)/$(1) $(CHECKS_RESULTS)/$(1).txt && mkdir -p $(CHECKS_BUILD)/$(1) && \
-  printf '%s\n' $(CHECKS_ROOT)/rtl/rsi_pkg.sv $(3) $(BIST_BENCH_FILES) > $(CHECKS_BUILD)/$(1)/files.f && \
+  printf '%s\n' $(RTL_DIR)/rsi_pkg.sv $(3) $(BIST_BENCH_FILES) > $(CHECKS_BUILD)/$(1)/files.f && \
   $(RUN_CHECK) --results $(CHECKS_RESULTS)/$(1).txt --log $(CHECKS_BUILD)/$(1)/sim.log \
     --folder $(CHECKS_BUILD)/$(1) --inputs $(3) $(BIST_BENCH_LIST) $(BIST_BENCH_FILES) --judge-exit $(2) \
     --figure 'BENCH (PASS|FAIL)' $(4) \
@@ -236,7 +258,29 @@ check-bist-synth: $(CELL_COPIES)/models.f
 check-bad-bist: $(CELL_COPIES)/models.f
 	rm -rf $(CHECKS_BUILD)/bad-bist-rtl
 	mkdir -p $(CHECKS_BUILD)/bad-bist-rtl
-	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_BUILD)/bad-bist-rtl/
+	cp -r $(RTL_DIR)/. $(CHECKS_BUILD)/bad-bist-rtl/rtl
 	cd $(CHECKS_BUILD)/bad-bist-rtl && patch -p1 < $(CHECKS_CASES)/bist/inverted_compare.patch
-	$(call bist,bad-bist,bist_rtl,$(subst $(CHECKS_ROOT)/rtl/,$(CHECKS_BUILD)/bad-bist-rtl/rtl/,$(filter-out \
+	$(call bist,bad-bist,bist_rtl,$(subst $(RTL_DIR)/,$(CHECKS_BUILD)/bad-bist-rtl/rtl/,$(filter-out \
 	  %/rsi_pkg.sv,$(RTL_FILES))),--bad "an inverted BIST compare (inverted_compare.patch)" --caught-by 'BIST fail bits')
+
+# Sequential proof that the partition's surviving mutant of common_last_delayed changes no output of the prefetch
+# unit: the unit and its mutant share every input, start from any state, get two reset cycles and must then agree
+# in every cycle. Outside CI and outside make checks.
+# $(call prove_prefetch,NAME,PATCH,RUN_OPTIONS)
+prove_prefetch = rm -rf $(CHECKS_BUILD)/$(1) $(CHECKS_RESULTS)/$(1).txt && mkdir -p $(CHECKS_BUILD)/$(1)/mutant/rtl && \
+  cp $(RTL_DIR)/rsi_prefetch.sv $(CHECKS_BUILD)/$(1)/mutant/rtl/ && \
+  (cd $(CHECKS_BUILD)/$(1)/mutant && patch -p1 < $(2)) && \
+  sed 's/^module rsi_prefetch$$/module rsi_prefetch_mutant/' $(CHECKS_BUILD)/$(1)/mutant/rtl/rsi_prefetch.sv \
+    > $(CHECKS_BUILD)/$(1)/rsi_prefetch_mutant.sv && \
+  cp $(RTL_DIR)/rsi_pkg.sv $(RTL_DIR)/rsi_prefetch.sv $(CHECKS_DIR)/prefetch_miter.sv $(CHECKS_DIR)/prefetch_mutant.sby \
+    $(CHECKS_BUILD)/$(1)/ && \
+  $(RUN_CHECK) --results $(CHECKS_RESULTS)/$(1).txt --log $(CHECKS_BUILD)/$(1)/proof.log --folder $(CHECKS_BUILD)/$(1) \
+    --judge-exit prefetch_mutant_proof --figure 'DONE \(' --failure 'failed assertion|DONE \((FAIL|ERROR|UNKNOWN|TIMEOUT)' \
+    $(3) --command 'sby -f prefetch_mutant.sby'
+
+prove-prefetch-mutant:
+	$(call prove_prefetch,prove-prefetch-mutant,$(CHECKS_DIR)/prefetch_mutant.patch)
+
+prove-prefetch-mutant-bad:
+	$(call prove_prefetch,prove-prefetch-mutant-bad,$(CHECKS_CASES)/prefetch_mutant/run4_kept.patch,\
+	  --bad "the clamp runs of four groups kept through a clear (run4_kept.patch)" --caught-by 'failed assertion')

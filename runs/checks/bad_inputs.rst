@@ -91,3 +91,28 @@ the shares that its check prints:
 
    CHECK bad_ir_drop_shared PASS caught the target cases in tests/cases/targets: VDD 1.30 (share 0.6) + 1.20 (share 1.8) = 2.50% (1.25x: 3.12%); VSS 1.10 (share 0.6) + 0.90 (share 1.8) = 2.00% (1.25x: 2.50%); at most 2.4% (3% at 1.25x); rsi_partition report states no power corner; rsi_cluster report states no power corner
    14 passed, 0 failed
+
+Third round
+-----------
+
+The flat-timing check now judges setup at flip-flops, from latches and at
+latches apart (*Flat timing*), and its second bad input,
+``tests/cases/flat_timing_latch``, is a latch whose output path misses after
+it borrows. ``make -f signoff/checks.mk checks-bad``, with ``CHECKS_BUILD`` on
+a scratch folder, took 15 s: 15 passed, 0 failed. The flat-timing lines:
+
+::
+
+   CHECK bad_flat_func_SS PASS caught a 40 ps clock across two partitions (tests/cases/flat_timing): setup -137.8 ps at flops, macros and ports, no latch, hold -16.2 ps, 0 drivers without parasitics
+   CHECK bad_flat_func_SS PASS caught a latch whose output path misses after it borrows (tests/cases/flat_timing_latch): setup -119.3 ps at flops, macros and ports, -119.3 ps from latches, +0.0 ps at latches borrowing up to 10.7 of 141.9 ps (2 latches), hold +33.8 ps, 0 drivers without parasitics
+   15 passed, 0 failed
+
+The latch case's bad verdict also requires a negative figure from latches in
+the log, so a miss elsewhere in the case would not count as its catch. Its
+constraints give the input port 50 ps of delay, so that hold passes and only
+setup fails.
+
+The sequential proof of the prefetch unit's surviving mutant has a bad input
+of its own, ``tests/cases/prefetch_mutant/run4_kept.patch``, which is run by
+``make -f signoff/checks.mk prove-prefetch-mutant-bad`` and not by
+``checks-bad`` (*Proof of the prefetch unit's surviving mutant*).

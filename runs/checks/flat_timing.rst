@@ -29,3 +29,118 @@ itself.
 Untried: real parasitics of a partition read with ``-path``, where the
 boundary nets are split between the two files, and the divider of a SPEF whose
 flat names hold slashes.
+
+Setup judged apart at the lockup latches
+----------------------------------------
+
+On r17 and c25 the check printed ``setup -0.000 ns`` at SS in every 1 GHz
+mode. The worst setup path ended at a partition's scan lockup latch, for
+example ``u_part5/scan_lockup_1_0`` from ``u_crossbar.g_output[5].beat[36]``
+through the partition's ``scan_in``, which borrows 45.7 ps. A latch that
+borrows has zero slack by construction, so the figure said nothing about the
+flip-flops, and nothing about the paths that carry the borrowed time on.
+
+``flat_timing.tcl`` now gives three setup figures in each mode and corner,
+and fails if any of them, the hold figure or the annotation count is
+negative or missing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Paths
+   * - at flops, macros and ports
+     - every path end that is not a latch
+   * - from latches
+     - every path through a latch output, borrowed time included
+   * - at latches
+     - every path that ends at a latch, with the largest borrow and the
+       limit of that latch
+   * - hold
+     - every path end, as before
+
+A design with latches but no constrained path into or out of them, or no
+borrow report at their ends, fails as well. The log holds the worst path of
+each part. Figures are now printed in ps.
+
+``make -f signoff/checks.mk check-flat-timing CHECKS_THREADS=4`` ran with
+``TOP_SIGNOFF`` and ``PARTITION_SIGNOFF`` set to the sign-off outputs of the
+``make signoff`` clone of ``d04ccbe`` (r17 and c25, the outputs of the fourth
+round in *Own checks on the final netlists*), in 3 minutes. All ten items
+pass:
+
+.. code-block:: text
+
+   CHECK flat_func_SS PASS setup +31.8 ps at flops, macros and ports, +176.4 ps from latches, +0.0 ps at latches borrowing up to 144.3 of 454.9 ps (58 latches), hold +23.8 ps, 0 drivers without parasitics
+   CHECK flat_shift_SS PASS setup +3442.5 ps at flops, macros and ports, +4676.4 ps from latches, +4355.7 ps at latches borrowing up to 0.0 of 4954.9 ps (58 latches), hold +23.8 ps, 0 drivers without parasitics
+   CHECK flat_func_FF PASS setup +260.1 ps at flops, macros and ports, +339.3 ps from latches, +113.7 ps at latches borrowing up to 0.0 of 496.9 ps (58 latches), hold +1.1 ps, 0 drivers without parasitics
+   CHECK flat_shift_FF PASS setup +3703.7 ps at flops, macros and ports, +4839.3 ps from latches, +4613.7 ps at latches borrowing up to 0.0 of 4996.9 ps (58 latches), hold +1.1 ps, 0 drivers without parasitics
+
+``capture``, ``bist`` and ``tap`` give the lines of ``func`` at both corners.
+
+.. list-table:: Setup at SS and FF in the 1 GHz modes, r17 and c25
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - SS, one worst slack
+     - -0.000 ns, a latch end
+     -
+   * - SS, at flops, macros and ports
+     -
+     - +31.8 ps
+   * - SS, from latches
+     -
+     - +176.4 ps
+   * - SS, at latches
+     -
+     - 0.0 ps, borrowing up to 144.3 ps of 454.9 ps
+   * - FF, one worst slack
+     - +0.114 ns, a latch end
+     -
+   * - FF, at flops, macros and ports
+     -
+     - +260.1 ps
+   * - FF, from latches
+     -
+     - +339.3 ps
+   * - FF, at latches
+     -
+     - +113.7 ps, no borrow
+   * - Hold, SS and FF
+     - +0.024 ns, +0.001 ns
+     - +23.8 ps, +1.1 ps
+
+The 58 latches are the lockup latches, six in each partition and ten in the
+top. The worst path at SS to a flip-flop is a link input,
+``row_picture[8]`` to ``g_link[2].u_link.g_entry[0].stored[128]``, whose
+input budget counts from the mean clock arrival of all registers. The
+largest borrow is at ``u_part2/scan_lockup_0_0``, 144.3 ps on the top's chain
+from ``u_watermark.entry[5][4]`` into the partition's ``scan_in``. The worst
+path from a latch leaves ``u_part3/scan_lockup_2_0`` at its opening edge for
+the next scan input, with 176.4 ps to spare. A separate session on the same
+inputs (``func`` at SS) timed the edge-triggered data pins, the outputs and
+the SRAM inputs by name and found +31.8 ps on the same path, +107.5 ps at
+``row_ready[6]`` and +130.1 ps at a bank's ``wd_in``, in agreement with the
+figure at flops, macros and ports.
+
+Both bad inputs fail (``make checks-bad``, *Own checks on their bad
+inputs*). The 40 ps clock has no latch. The new case in
+``tests/cases/flat_timing_latch`` puts a latch in each of two partitions whose
+input path borrows 10.7 ps and whose output path then misses the next flop
+by 119.3 ps:
+
+.. code-block:: text
+
+   CHECK bad_flat_func_SS PASS caught a 40 ps clock across two partitions (tests/cases/flat_timing): setup -137.8 ps at flops, macros and ports, no latch, hold -16.2 ps, 0 drivers without parasitics
+   CHECK bad_flat_func_SS PASS caught a latch whose output path misses after it borrows (tests/cases/flat_timing_latch): setup -119.3 ps at flops, macros and ports, -119.3 ps from latches, +0.0 ps at latches borrowing up to 10.7 of 141.9 ps (2 latches), hold +33.8 ps, 0 drivers without parasitics
+
+A path from a latch also ends at a flip-flop, a port or another latch, so a
+miss there is always seen in one of the other figures as well, as in the
+latch case. The figure shows where the borrowed time goes, and it cannot fail
+alone. The borrow is read from the report text of each latch end, and a latch
+end whose report holds no borrow lines fails the check rather than passing it.
+
+Not run yet: the check on its default inputs in ``build/signoff``, which waits
+for the top's rebuilt layout and its sign-off run.

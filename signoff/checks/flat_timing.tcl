@@ -95,16 +95,95 @@ if {[regexp {Found (\d+) unannotated drivers\.\n((?: \S+\n)*)} $annotation -> fo
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 
-# slack in ns, whatever the library's time unit
-set scale [expr {[sta::unit_scale time] / 1e-9}]
-set setup [expr {[worst_slack -max] * $scale}]
-set hold [expr {[worst_slack -min] * $scale}]
+# slacks of path ends are in seconds, report text in the library's time unit
+set text_to_ps [expr {[sta::unit_scale time] / 1e-12}]
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+# A latch that borrows has zero slack by definition, so setup is judged in three parts: paths that end at flops,
+# macros and ports, paths that end at latches with their borrow, and paths from latches, which carry the
+# borrowed time on. Each group's worst end that is not a latch comes after two ends at most for each latch.
+set latch_data [all_registers -level_sensitive -data_pins]
+set latch_outputs [all_registers -level_sensitive -output_pins]
+set latch_count [llength [all_registers -level_sensitive]]
+
+set setup_flops ""
+foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count [expr {2 * [llength $latch_data] + 1}] \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  if {![$end is_latch_check] && ($setup_flops eq "" || [ps [$end slack]] < $setup_flops)} {
+    set setup_flops [ps [$end slack]]
+    set worst_flop_end $end
+  }
+}
+if {[info exists worst_flop_end]} {
+  puts "Worst path to a flop, macro or port"
+  sta::report_path_end $worst_flop_end
+}
+
+set setup_latches ""
+set borrow ""
+set borrow_unread 0
+if {$latch_count > 0} {
+  foreach end [find_timing_paths -path_delay max -to $latch_data -sort_by_slack \
+      -group_path_count [llength $latch_data] -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {$setup_latches eq "" || [ps [$end slack]] < $setup_latches} {
+      set setup_latches [ps [$end slack]]
+    }
+    sta::redirect_string_begin
+    sta::report_path_end $end
+    set report [sta::redirect_string_end]
+    if {[regexp {max time borrow\s+(-?[\d.]+)\s+(?:-+\s+)?actual time borrow\s+(-?[\d.]+)} $report -> most taken]} {
+      if {$borrow eq "" || $taken * $text_to_ps > $borrow} {
+        set borrow [expr {$taken * $text_to_ps}]
+        set borrow_limit [expr {$most * $text_to_ps}]
+        set borrow_report $report
+      }
+    } elseif {[$end is_latch_check]} {
+      incr borrow_unread
+    }
+  }
+}
+if {[info exists borrow_report]} {
+  puts "Latch end with the largest borrow"
+  puts $borrow_report
+}
+
+set setup_from_latches ""
+if {$latch_count > 0} {
+  set ends [find_timing_paths -path_delay max -through $latch_outputs -sort_by_slack]
+  if {[llength $ends] > 0} {
+    set setup_from_latches [ps [[lindex $ends 0] slack]]
+    puts "Worst path from a latch"
+    report_checks -path_delay max -through $latch_outputs -format full_clock_expanded -digits 1
+  }
+}
+
+set hold [expr {[worst_slack -min] * $text_to_ps}]
+
+# figures in ps, with -0.0 shown as 0.0
+proc figure {value} {
+  return [format %+.1f [expr {$value + 0.0}]]
+}
+
 if {![info exists unannotated]} {
   puts "CHECK $check FAIL cannot run: the parasitic annotation report was not read"
-} elseif {abs($setup) > 1e6 || abs($hold) > 1e6} {
-  puts "CHECK $check FAIL no constrained path (setup [format %.3g $setup], hold [format %.3g $hold] ns)"
+} elseif {$setup_flops eq "" || abs($hold) > 1e9} {
+  puts "CHECK $check FAIL no constrained path to a flop, macro or port"
+} elseif {$latch_count > 0 && ($setup_latches eq "" || $borrow eq "" || $setup_from_latches eq "" || $borrow_unread > 0)} {
+  puts "CHECK $check FAIL cannot judge the $latch_count latches: no constrained path into or out of them,\
+    or $borrow_unread latch ends without a borrow report"
 } else {
-  set verdict [expr {$setup >= 0 && $hold >= 0 && $unannotated == 0 ? "PASS" : "FAIL"}]
-  puts [format "CHECK %s %s setup %.3f ns, hold %.3f ns, %d drivers without parasitics" \
-    $check $verdict $setup $hold $unannotated]
+  set failed [expr {$setup_flops < 0 || $hold < 0 || $unannotated > 0}]
+  set figures "setup [figure $setup_flops] ps at flops, macros and ports"
+  if {$latch_count > 0} {
+    set failed [expr {$failed || $setup_latches < 0 || $setup_from_latches < 0}]
+    append figures ", [figure $setup_from_latches] ps from latches,\
+      [figure $setup_latches] ps at latches borrowing up to [format %.1f $borrow] of [format %.1f $borrow_limit] ps\
+      ($latch_count latches)"
+  } else {
+    append figures ", no latch"
+  }
+  puts [format "CHECK %s %s %s, hold %s ps, %d drivers without parasitics" $check \
+    [expr {$failed ? "FAIL" : "PASS"}] $figures [figure $hold] $unannotated]
 }
