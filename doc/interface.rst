@@ -84,7 +84,7 @@ cycles after the synchronized reset ends. From that cycle on every core-domain
 ready may be high, and a transfer in that first cycle is accepted and handled
 like any other.
 
-.. list-table:: Effect of each reset alone
+.. list-table:: Effect of the resets
    :header-rows: 1
 
    * - Reset
@@ -107,6 +107,19 @@ like any other.
      - TAP controller (to Test-Logic-Reset), instruction register (to IDCODE),
        ``MBIST_CTRL``.
      - A running BIST and its results.
+   * - ``rst_n`` during a clear of ``ERRORS``
+     - The error count, as without the clear. A clear that has not taken
+       effect when the reset is asserted, or whose data flit reaches its node
+       during the reset, takes effect once after the reset, at the latest 16
+       ``ring_clk`` cycles after the end of the core reset. Skips counted
+       between the end of the reset and that edge are cleared.
+     - As ``rst_n`` alone.
+   * - ``ring_rst_n`` during a clear of ``ERRORS``
+     - A clear whose data flit left its node 16 ``ring_clk`` cycles or more
+       before ``ring_rst_n`` is asserted at the pin has taken effect. A clear
+       whose data flit left later, or is still in the ring, may or may not
+       take effect, and which one happens is free.
+     - The error count, apart from such a clear.
 
 Top ports
 ---------
@@ -589,8 +602,8 @@ first carried it since its entry was last cleared. ``STATUS[1]``: a beat with
      - ``ERRORS``
      - ``[7:0]``
      - 0
-     - Skips counted as errors, saturating at 255, cleared by a core reset.
-       Read only; the value can lag by a few ``ring_clk`` cycles.
+     - Skips counted as errors, saturating at 255. Read, and a write of any
+       value clears it (see Clearing ERRORS). Also cleared by a core reset.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -606,6 +619,50 @@ complete setting to the next. A write is in the core-domain copy at most 16
 waits that long after the flit returns on ``ring_out_`` knows the setting is in
 force. Beats accepted before the new map reaches the
 core domain keep their old target mask.
+
+Clearing ERRORS
+~~~~~~~~~~~~~~~
+
+A write of any value to a partition's ``ERRORS`` clears its count. The write
+starts a transfer of the node as a ``RANGE`` write does, and the clear is
+carried by that transfer beside ``RANGE``. The count is cleared at the edge at
+which the core domain loads the transfer (the *loading edge*), which is also
+the edge at which ``RANGE`` takes the value that the transfer carries. The
+clear is therefore in force at most 16 ``ring_clk`` cycles after the write's
+data flit has left the node, unless a core reset intervenes (see Clocks and
+resets).
+
+A skip counted before the loading edge is cleared. A skip at that edge or later
+is counted from 0, so a count that had saturated at 255 counts again from 0.
+
+A clear is carried by exactly one transfer. A transfer with no clear write
+waiting for it (a ``RANGE`` write's, or the reload after a reset) leaves the
+count alone. A clear written during a transfer waits for it to end and is
+carried by the next one, within the same 16 cycles. A clear and a ``RANGE``
+write thus take effect in the order of their writes, and at the same loading
+edge when one transfer carries both.
+
+The count crosses to the ring domain in Gray code, and a clear or a core reset
+changes several of its bits at once. Reads of ``ERRORS`` are held at 0 while
+such a jump crosses, so that a read returns the count since the last clear or
+core reset, or 0, and never a value made of two counts:
+
+.. list-table:: Value of a read of ``ERRORS``
+   :header-rows: 1
+
+   * - Data flit at the node
+     - Value read
+   * - From a clear write until the count since the clear is shown, at the
+       latest 32 ``ring_clk`` cycles after the write's data flit has left the
+       node
+     - 0
+   * - From ``rst_n`` asserted at the pin until the first read that returns 0
+     - The count before the reset, or 0
+   * - From that read until the count since the core reset is shown, at the
+       latest 32 ``ring_clk`` cycles after the end of the core reset
+     - 0
+   * - At other times
+     - The count, which can lag by a few ``ring_clk`` cycles
 
 TAP
 ---
@@ -677,3 +734,16 @@ Orders that are free or fixed
      - Forwarded; ``STATUS[0]`` set; their order at the partitions is free.
    * - Several links to one partition
      - Round robin per output; order between links is free.
+
+Release 1.0
+-----------
+
+This document describes release 1.1. Release 1.0 differs only in ``ERRORS``,
+which is read only there, so that only a core reset clears it.
+
+Release 1.0 has a known limitation. A read of ``ERRORS`` during a core reset
+can return a mixture of two counts, because the reset changes several bits of
+the Gray-coded count at one edge and a ``ring_clk`` edge inside their capture
+window can resolve them apart. A count of 5 (Gray 0111) can thus be read as 6
+(Gray 0101) on its way to 0. A host should not use a read of ``ERRORS`` of
+release 1.0 that overlaps a core reset.

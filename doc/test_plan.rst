@@ -182,6 +182,94 @@ reads after a step or a load in ``window``. The ready for a written beat is
 the burst against reads in every cycle in ``latency``. The map names the
 picture before every load that the link drivers hear of.
 
+Release 1.1: the ``errors`` run
+-------------------------------
+
+Release 1.1 adds a twelfth run, ``errors``, for the clear of ``ERRORS`` by a
+ring write (*Interface*, Clearing ERRORS). Its reference model clears the
+partition's predicted count at the write. Each skip in flight at the write, and
+each skip taken at the north pins until the clear's bound (16 ``ring_clk``
+cycles after the data flit returns on ``ring_out_``), widens the range by one.
+Reads may return 0 until 32 ``ring_clk`` cycles after that return. A clear that
+a ring reset may have dropped leaves the count open until the next clear or
+core reset.
+
+The run uses partition 7, the last node, whose data flits return as soon as
+they have left it, with partition 0 beside it on the same picture. Every skip
+is a beat five lines past the completed ones, so each one counts. A skip is
+decided between the edge at which its beat enters the refill FIFO (three cycles
+after its north transfer) and the edge at which it would have been written
+(five cycles after). The run takes about 65,000 cycles, 3.5 s in the
+simulator.
+
+Each check was seen to fail on a copy of the release 1.1 RTL with one
+deliberate fault. The copies were made for that and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Bad input that failed it
+   * - Five skips read back as 5, and 305 as 255.
+     - Saturation removed (the count wraps).
+   * - A clear of the saturated count during a stream of 300 skips, one every
+       other cycle. Skips before the write are cleared, skips after the bound
+       are counted, and those between may fall either way. The run saw 47, 141
+       and 112 of them and read 192. Then three more skips add exactly 3.
+     - Clear ignored, clear starting no transfer, reads held at 0 after a
+       clear until the next transfer.
+   * - 40 reads of ``ERRORS`` right behind that clear, one every two ring
+       cycles. None may return the old 255, none may exceed the skips taken
+       since the write, and none may be lower than the one before.
+     - Clear ignored, read mask removed, one Gray bit one ring cycle late with
+       the mask removed (a mixture of two counts).
+   * - Across a clear of a count of 90 to 93 with no skips, read in every ring
+       cycle (four phases of the read train against the write): six reads
+       before the write return the count and 24 after it return 0. Two skips
+       then read back as 2.
+     - Read mask removed, the mixture above, clear starting no transfer.
+   * - A ``RANGE`` write alone leaves the count.
+     - Every transfer clears.
+   * - A clear with a ``RANGE`` write just before it (so written during that
+       write's transfer), a clear just before a ``RANGE`` write, and a clear
+       during another clear's transfer: two skips after the bound read back as
+       2, and reads at the new ``RANGE`` are clamped exactly.
+     - Clear written during a transfer dropped.
+   * - A ring reset alone keeps the count, read by a packet waiting for the
+       first ``ring_in_ready`` after the reset and again after two skips.
+       Partition 0's count is read there as well.
+     - Ring reset sets the clear flag, every transfer clears.
+   * - A ring reset 1 to 24 ring cycles after a clear's data flit returned:
+       from 16 cycles on only the cleared count passes, before that the cleared
+       or the kept one.
+     - Clear ignored, clear starting no transfer.
+   * - Across a core reset from a count of 81 to 90, 40 reads one every two
+       ring cycles (four phases of the reset against the reads): each read
+       returns the old count or 0, never the old count after a 0, and the last
+       ten, more than 32 ring cycles after the end of the reset, return 0. Some
+       reads return each value.
+     - The reset leaving the Gray copy of the count, the reset leaving the
+       count, the mixture above.
+   * - A load and four skips waiting at the pins at the end of a core reset,
+       taken in the first cycle. With a clear in force before the reset they
+       read back as 4 (6 after two more skips past the bound). With a clear
+       waiting at the reset, or reaching its node during it, they may be
+       cleared, and only the two later skips must count.
+     - The first transfer after the reset ignored. The first-cycle checks
+       themselves (the load and the beat taken in the first cycle that their
+       ready is high) failed on no bad input that was tried.
+   * - A clear during BIST: 0 after BIST, then two skips read back as 2.
+     - Clear ignored.
+
+A clear applied one core cycle after the loading edge passed the run. At the
+ports it cannot be told from a transfer one cycle slower, which the 16-cycle
+bound allows, because no port shows the loading edge itself. Inside the window
+of a ring reset the RTL took the clear at every offset that was tried, so the
+outcome in which it is dropped was accepted but never seen. Metastability is
+not simulated, so a mixture of two counts appears only on the bad input that
+delays one Gray bit.
+
 Sign-off checks of function
 ---------------------------
 
@@ -232,7 +320,10 @@ The branches left are the ``test_mode`` selects of the reset synchronizer and
 of the bank's capture register, which functional runs hold at 0. The eleven
 runs take about 9 s together in the sign-off command's simulator.
 
-Every mutant that survives changes nothing that a port shows:
+Every mutant that survives is listed below with the reason why no port shows
+it. The sign-off command keeps each as a survivor because its own proof did
+not show within its limits that the mutant changes no output. The reasons
+come from reading the RTL, and a row names any run that supports its reason.
 
 .. list-table::
    :header-rows: 1
@@ -269,8 +360,10 @@ Every mutant that survives changes nothing that a port shows:
        from the second cycle on). Its only reader takes the minimum of it and
        the four-group count stage, which the same clear sets to empty, so the
        run stays empty in that cycle whatever the old value. A sequential
-       proof of the prefetch unit against a copy with this change, from two
-       reset cycles, found every output equal.
+       proof of the prefetch unit against a copy with this change, from any
+       state and two reset cycles, finds every output equal in every later
+       cycle (``make -f signoff/checks.mk prove-prefetch-mutant``, outside CI,
+       record *Proof of the prefetch unit's surviving mutant*).
    * - The bank's capture register clocked every cycle instead of after a
        read (``capture_enable`` stuck at 1, a control mutant of the top's run
        on c24)
@@ -285,7 +378,17 @@ Every mutant that survives changes nothing that a port shows:
        mismatch only with ``check[2]``, three edges after the read is chosen,
        which is the edge after the capture. In test mode the register loads
        every cycle in both versions. Traced by reading the RTL of the bank,
-       the read port, the aligner and the BIST sequencer; no proof was run.
+       the read port, the aligner and the BIST sequencer. The sign-off
+       command's mutants run on the RTL of release 1.0 (``signoff run
+       signoff/rsi_cluster.toml -j 4 --only mutants --out DIR``) keeps it in
+       ``mutants.csv`` as ``99,control,survived,,"rtl/rsi_sram_bank.sv:72:
+       'ram_enable & !ram_write' stuck at 1, in the logic of
+       u_part5.g_bank[7].u_bank.capture_enable"``. Its proof that the mutant
+       changes no output ended without a result (``proofs/proof99.log`` is
+       empty), and its second analysis of the mutant stopped undecided
+       (``proofs/spread99.log``). That verdict neither confirms nor refutes
+       the reason above, which therefore still rests on the reading. No other
+       proof was run.
 
 Own checks
 ----------
