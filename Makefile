@@ -5,19 +5,26 @@ include flow/partition.mk
 include flow/cluster.mk
 include signoff/checks.mk
 include flow/views.mk
+include flow/eco1.mk
 
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
-.PHONY: help sim model lock function-partition function-cluster early-partition early-cluster ci signoff images
+.PHONY: help sim model lock function-partition function-cluster function-release function-eco1 early-partition early-cluster \
+  early-eco1 ci signoff signoff-release images
 
 help:
-	@echo "make sim        testbench runs on the RTL"
-	@echo "make model      protocol models (outside CI)"
-	@echo "make ci         the checks that every landing runs"
-	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command and own checks"
-	@echo "                (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the release bars)"
-	@echo "make views      hand-off views of both levels from their routed databases, in build/views"
+	@echo "make sim               testbench runs on the RTL"
+	@echo "make model             protocol models (outside CI)"
+	@echo "make ci                the checks that every landing runs"
+	@echo "make function-release  function checks of release 1.0 at both levels (outside CI)"
+	@echo "make function-eco1     function checks of release 1.1 on the patched partition, in CI"
+	@echo "make early-eco1        constraints of release 1.1 on the patched partition's netlist, in CI"
+	@echo "make signoff           release 1.1: both levels from a clean checkout to GDS, the ECO, the sign-off command and own checks"
+	@echo "make signoff-release   release 1.0 as it was signed off: both levels to GDS, the sign-off command and own checks"
+	@echo "                       (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the release bars;"
+	@echo "                       the command refuses both at once)"
+	@echo "make views             hand-off views of both levels from their routed databases, in build/views"
 
 # testbench
 sim:
@@ -37,6 +44,15 @@ function-partition:
 function-cluster:
 	signoff run signoff/rsi_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_cluster
 
+# function checks of the locked release 1.0, outside CI
+function-release:
+	$(MAKE) --no-print-directory function-cluster
+	$(MAKE) --no-print-directory function-partition
+
+function-eco1: eco1-source
+	signoff run signoff/rsi_partition_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_OUT)/function_eco1
+
 # constraints and taps before routing
 early-partition: $(PARTITION_BUILD)/placed.def
 	signoff run signoff/rsi_partition.toml -j $(SIGNOFF_JOBS) --early $(PARTITION_BUILD)/placed.def --out $(CI_OUT)/early_partition
@@ -44,12 +60,27 @@ early-partition: $(PARTITION_BUILD)/placed.def
 early-cluster: $(CLUSTER_BUILD)/synth.v
 	signoff run signoff/rsi_cluster.toml -j $(SIGNOFF_JOBS) --early $(CLUSTER_BUILD)/synth.v --out $(CI_OUT)/early_cluster
 
+# the patched partition is not placed in CI, and no taps are judged on its netlist
+early-eco1: eco1-synth
+	signoff run signoff/rsi_partition_eco1.toml -j $(SIGNOFF_JOBS) --early $(ECO1_PARTITION_BUILD)/synth.v \
+	  --out $(CI_OUT)/early_eco1
+
 ci:
 	scripts/ci.sh
 
-# every level from a clean checkout to GDS, the sign-off command on each, then the own checks;
-# the partition's whole run must exist before the top's, whose levels check reads it
+# release 1.1, the design now shipped: release 1.0's layouts from a clean checkout, the ECO at both
+# levels, the sign-off command on each ECO configuration, the own checks on the ECO's outputs; the
+# partition's whole run must exist before the top's, whose levels check reads it
 signoff:
+	$(MAKE) partition-views
+	$(MAKE) cluster-final
+	$(MAKE) eco1-layout eco1-check-floorplan eco1-image
+	$(MAKE) eco1-partition-signoff
+	$(MAKE) eco1-cluster-signoff
+	$(MAKE) checks-eco1
+
+# release 1.0's own sign-off, as it was signed off
+signoff-release:
 	$(MAKE) partition-views
 	$(MAKE) partition-signoff
 	$(MAKE) cluster-signoff
