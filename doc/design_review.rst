@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it. They worked concrete cases through it and kept only faults that they could
 show with a failing case: ordinary operation (O), limits, errors and mode
 changes (L), and budgets (B). A second review of the refill, watermark and
-reset cases (R) found five faults that the plan still had. Each is fixed in
+reset cases (R) found five faults that the plan still had, and a review of the
+change of release 1.1, which clears ``ERRORS`` by a ring write, found four (E). Each is fixed in
 *Interface*, which therefore overrides the plan where the two differ.
 
 Runs are those of the cluster testbench, named by their ``+test=`` argument.
@@ -181,6 +182,53 @@ the step within it that builds the failing case.
      - ``srch_seg_empty`` with zero data and row 0.
      - ``window``: a window ahead of the stream and a window never loaded.
        Every run checks the empty response's data.
+   * - E1
+     - A core reset alone moves the Gray-coded ``ERRORS`` count from 0111 to
+       0000 at one edge. A ``ring_clk`` edge inside the capture window
+       resolves the bits apart, and a read one ring cycle later returns a
+       count that never existed. Release 1.0 has the same fault.
+     - medium
+     - Reads of ``ERRORS`` return 0 from the fall of the synchronized
+       ``core_loaded`` until the count has settled after the first load that
+       follows the reset, as after a clear. A third ring stage of the count
+       lags the loaded flag's synchronizer. Release 1.0's limitation is
+       listed in *Interface*.
+     - ``errors`` (release 1.1): a read in every ring cycle through a clear
+       and through a core reset, accepting only the old count, 0 or a count
+       since.
+   * - E2
+     - A ring reset asserted two to four ring cycles after a clear write can
+       arrive after the transfer's request rose for one cycle. The core loads
+       the clear and the count goes to 0, although a ring reset was to keep
+       the count.
+     - medium
+     - A clear less than 16 ``ring_clk`` cycles old when ``ring_rst_n`` is
+       asserted may or may not take effect. Older clears have taken effect,
+       and otherwise a ring reset keeps the count.
+     - ``errors``: ring resets inside that window accept either count, those
+       outside it only the kept count.
+   * - E3
+     - A new ``ring_clk`` flop joined to the nearest chain sits between two
+       core flops, so the chain changes clock twice without a lockup latch.
+       Joined to the ring run instead, chain 3 grows to 1,048 flops against
+       1,046 and the chains' one-flop balance fails.
+     - high
+     - New ring flops join the ring-domain run between its lockup latches,
+       and the cuts between chains move along the order so that the balance
+       holds. Both levels' chain lists are written again.
+     - ``make eco1-check-floorplan`` (four chains of 1,049 flops) and the
+       scan shift simulation on release 1.1's netlists of both levels
+       (``make checks-eco1``).
+   * - E4
+     - Placing the cells that resynthesis maps anew removes or moves about
+       two dozen release 1.0 cells, so a frozen placement fails, and without
+       it the promise of moving no cell is unchecked.
+     - medium
+     - The change adds cells and reconnects pins only. The sign-off
+       configuration of release 1.1 freezes ports, pins, pin order, outline
+       and placement, with cells removed and moved at 0 as targets.
+     - The ``frozen`` and ``goals`` checks of ``signoff/rsi_partition_eco1.toml``
+       (62 cells added, none removed or moved).
 
 Lesser points were carried into the plan without a failing case of their own:
 the credit round trip and the ``REFILL_DEPTH`` that it requires, the top's

@@ -291,8 +291,10 @@ The sign-off command runs the same testbench. Its function checks are:
      - The runs catch 26 of 30 mutants drawn over all modules and 14 of 20
        in control logic.
 
-CI runs the design and bench checks, with mutants, on every landing. Coverage
-joins at RTL freeze. Equivalence of the netlists with the RTL is proved
+CI runs the design, bench, coverage and mutant checks of release 1.1, on the
+patched copy of the sources (``make function-eco1``), on every landing. Those
+of release 1.0, whose RTL and bench are locked, run with ``make
+function-release``, outside CI. Equivalence of the netlists with the RTL is proved
 separately, and the clock-domain crossings are checked structurally by the
 sign-off command. At the partition level the command runs all eleven runs
 through the cluster and judges ``u_part0``.
@@ -309,7 +311,7 @@ through the cluster and judges ``u_part0``.
      - 751 of 751
      - 317 of 319
      - 27 of 30
-     - 18 of 20
+     - 17 of 20, and 1 proved equivalent
    * - ``rsi_partition``
      - 481 of 481
      - 165 of 166
@@ -426,8 +428,10 @@ netlists* and *Own checks on their bad inputs*.
        count from the mean clock arrival of all registers of the flat
        netlist, the partitions' included, where sign-off counts from the
        top's registers alone. A driver whose net has no load is listed and
-       not counted as unannotated.
-     - a 40 ps clock across two partitions
+       not counted as unannotated. Setup is judged apart at flip-flops,
+       macros and ports, from latches, and at latches with their borrow.
+     - a 40 ps clock across two partitions, and a latch whose output path
+       misses
    * - scan paths
      - Proves, in every mode at 1 GHz under its constraints, that scan data
        from ``scan_in`` reaches only scan inputs whose enable is held at 0
@@ -469,7 +473,8 @@ Not covered
   hops. Only the last node's ``RANGE`` is read at the bound itself.
 * Beats in flight at a load, a step or a map change leave ``ERRORS`` a
   range, not a value. The directed cases read ``ERRORS`` exactly instead.
-* No run reaches the saturation of ``ERRORS`` at 255.
+* In release 1.0 no run reaches the saturation of ``ERRORS`` at 255. The
+  ``errors`` run of release 1.1 does.
 * ``tdo`` is unknown after power-up until the first falling edge of ``tck``,
   and the four-state check accepts that.
 * Power uses the activity of the ``workload`` run, which approaches the peak

@@ -51,17 +51,22 @@ $(ECO1_PARTITION_RESULTS)/6_1_fill.odb: $(PARTITION_RESULTS)/6_final.odb $(PARTI
 	cp $(ECO1_PARTITION_STAGES)/scan_chains.txt $(ECO1_PARTITION_BUILD)/scan_chains.txt
 	cp $(ECO1_PARTITION_STAGES)/3_route.odb $@
 
-eco1-partition: $(ECO1_PARTITION_RESULTS)/6_1_fill.odb
+eco1-partition: $(ECO1_PARTITION_BUILD)/final.def
+
+$(ECO1_PARTITION_BUILD)/final.def: $(ECO1_PARTITION_RESULTS)/6_1_fill.odb
 	$(ECO1_PARTITION_FLOW) do-6_report do-gds
-	cp $(ECO1_PARTITION_RESULTS)/6_final.def $(ECO1_PARTITION_BUILD)/final.def
 	cp $(ECO1_PARTITION_RESULTS)/6_final.gds $(ECO1_PARTITION_BUILD)/final.gds
+	cp $(ECO1_PARTITION_RESULTS)/6_final.def $@
 
 # views for the top, one corner a session as for release 1.0; the abstract must come out as release 1.0's
 eco1_partition_view = cd $(ECO1_PARTITION_VIEWS) && PARTITION_RESULTS=$(ECO1_PARTITION_RESULTS) \
   PARTITION_VIEWS=$(ECO1_PARTITION_VIEWS) PARTITION_SDC=$(PARTITION_VIEW_SDC) PARTITION_VIEW_CORNER=$(1) \
   $(call layout_script,$(REPO_ROOT)/scripts/partition_views.tcl,$(ECO1_PARTITION_VIEWS)/$(1).log)
 
-eco1-partition-views: eco1-partition
+eco1-partition-views: $(ECO1_PARTITION_VIEWS)/rsi_partition.lef
+
+$(ECO1_PARTITION_VIEWS)/rsi_partition.lef: $(ECO1_PARTITION_BUILD)/final.def $(REPO_ROOT)/scripts/partition_views.tcl \
+    $(PARTITION_VIEW_SDC)
 	rm -rf $(ECO1_PARTITION_VIEWS) && mkdir -p $(ECO1_PARTITION_VIEWS)
 	$(call eco1_partition_view,slow)
 	$(call eco1_partition_view,fast)
@@ -87,16 +92,42 @@ ECO1_CLUSTER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: eco1-cluster eco1-cluster-signoff eco1-layout
 
-eco1-cluster: eco1-partition-views
+eco1-cluster: $(ECO1_CLUSTER_BUILD)/final.gds
+
+$(ECO1_CLUSTER_BUILD)/final.gds: $(ECO1_PARTITION_VIEWS)/rsi_partition.lef $(CLUSTER_RESULTS)/6_final.def
 	rm -rf $(ECO1_CLUSTER_BUILD) && mkdir -p $(ECO1_CLUSTER_RESULTS) $(ECO1_CLUSTER_BUILD)/flow/logs/asap7/rsi_cluster/base
 	cp $(addprefix $(CLUSTER_RESULTS)/6_final.,def odb sdc v) $(ECO1_CLUSTER_RESULTS)/
 	$(ECO1_CLUSTER_FLOW) do-gds
 	cp $(CLUSTER_BUILD)/final.def $(ECO1_CLUSTER_BUILD)/final.def
-	cp $(ECO1_CLUSTER_RESULTS)/6_final.gds $(ECO1_CLUSTER_BUILD)/final.gds
+	cmp $(ECO1_CLUSTER_BUILD)/final.def $(CLUSTER_RESULTS)/6_final.def
 	cp $(CLUSTER_BUILD)/scan_chains.txt $(ECO1_CLUSTER_BUILD)/scan_chains.txt
+	cp $(ECO1_CLUSTER_RESULTS)/6_final.gds $@
 
 eco1-cluster-signoff: eco1-cluster eco1-source
 	cd $(REPO_ROOT) && signoff run signoff/rsi_cluster_eco1.toml -j $(CLUSTER_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # both levels of release 1.1, from release 1.0's routed databases
 eco1-layout: eco1-cluster
+
+# pictures of the changed partition, the added cells marked
+.PHONY: eco1-image
+eco1-image: eco1-partition
+	cd $(ECO1_PARTITION_BUILD) && QT_QPA_PLATFORM=offscreen ECO_LAYOUT=$(ECO1_PARTITION_BUILD)/final.def \
+	  ECO_ADDED=$(ECO1_PARTITION_STAGES)/added_cells.txt ECO_IMAGE=$(REPO_ROOT)/doc/images/rsi_partition_eco1.png \
+	  ECO_IMAGE_DETAIL=$(REPO_ROOT)/doc/images/rsi_partition_eco1_detail.png \
+	  openroad -gui -exit -no_init $(REPO_ROOT)/scripts/eco1_image.tcl > image.log 2>&1
+
+# the release's floorplan and scan targets held on the changed partition's placement, before fill:
+# utilization, pins, banks, four chains within one flop, a lockup latch at every change of clock
+.PHONY: eco1-check-floorplan
+eco1-check-floorplan: eco1-partition
+	python3 $(REPO_ROOT)/scripts/check_floorplan.py --def $(ECO1_PARTITION_STAGES)/2_place.def \
+	  --config $(PARTITION_CONFIG) --chains $(ECO1_PARTITION_BUILD)/scan_chains.txt
+
+# the project's own checks on release 1.1's netlists, parasitics, chains, RTL and bench
+.PHONY: checks-eco1
+checks-eco1:
+	$(MAKE) --no-print-directory checks CHECKS_BUILD=$(REPO_ROOT)/build/checks_eco1 \
+	  PARTITION_SIGNOFF=$(REPO_ROOT)/build/signoff/rsi_partition_eco1 TOP_SIGNOFF=$(REPO_ROOT)/build/signoff/rsi_cluster_eco1 \
+	  PARTITION_CHAINS=$(ECO1_PARTITION_BUILD)/scan_chains.txt TOP_CHAINS=$(ECO1_CLUSTER_BUILD)/scan_chains.txt \
+	  PARTITION_SYNTH_NETLIST=$(ECO1_PARTITION_BUILD)/synth.v RTL_DIR=$(ECO1_SOURCE)/rtl BENCH_DIR=$(ECO1_SOURCE)/tb

@@ -37,3 +37,22 @@ rsi_partition,setup_slack_ns,0.06436
 rsi_partition,synth_cells,15207
 rsi_partition,timed_endpoints,37920
 rsi_partition,wire_length_um,189408
+rsi_partition_eco1,bench_lost_cycles_per_step,56
+rsi_partition_eco1,bench_peak_end_ns,4376
+rsi_partition_eco1,bench_peak_start_ns,648.5
+rsi_partition_eco1,bench_read_latency_cycles,6
+rsi_partition_eco1,bench_write_latency_cycles,6
+rsi_partition_eco1,cell_area_um2,3108.25
+rsi_partition_eco1,core_area_um2,16274.3
+rsi_partition_eco1,die_area_um2,16842.5
+rsi_partition_eco1,excepted_endpoints,336
+rsi_partition_eco1,exceptions,16
+rsi_partition_eco1,hold_slack_ns,0.009505
+rsi_partition_eco1,max_delays_ns,11
+rsi_partition_eco1,multicycles,19
+rsi_partition_eco1,period_ns,1
+rsi_partition_eco1,power_mw,54.8697
+rsi_partition_eco1,setup_slack_ns,0.064417
+rsi_partition_eco1,synth_cells,15145
+rsi_partition_eco1,timed_endpoints,38000
+rsi_partition_eco1,wire_length_um,190223

@@ -296,6 +296,7 @@ foreach inst $held_cells {
 }
 check_placement
 write_db $stages/2_place.odb
+write_def $stages/2_place.def
 
 # routing of the touched nets alone
 foreach name [dict keys $touched] {
