@@ -84,3 +84,5 @@ c24,cluster,whole sign-off,43.6,0,3.7,,0,5927,45435
 c25,cluster,route,46.9,0,0.7,,0,,45213
 r17,partition,make signoff,64.4,0,9.5,,0,3100,19480
 c25,cluster,make signoff,41.2,0,0.9,,0,5914,45213
+e1,partition,eco sign-off,64.4,0,9.5,,0,3108,19542
+c25,cluster,release run,41.2,0,0.9,,0,5914,45213
