@@ -86,3 +86,4 @@ r17,partition,make signoff,64.4,0,9.5,,0,3100,19480
 c25,cluster,make signoff,41.2,0,0.9,,0,5914,45213
 e1,partition,eco sign-off,64.4,0,9.5,,0,3108,19542
 c25,cluster,release run,41.2,0,0.9,,0,5914,45213
+e1,cluster,eco sign-off,41.2,0,0.9,,0,5914,45213

@@ -18,6 +18,25 @@ rsi_cluster,setup_slack_ns,0.041174
 rsi_cluster,synth_cells,23300
 rsi_cluster,timed_endpoints,92101
 rsi_cluster,wire_length_um,1.00015e+06
+rsi_cluster_eco1,bench_lost_cycles_per_step,56
+rsi_cluster_eco1,bench_peak_end_ns,4376
+rsi_cluster_eco1,bench_peak_start_ns,648.5
+rsi_cluster_eco1,bench_read_latency_cycles,6
+rsi_cluster_eco1,bench_write_latency_cycles,6
+rsi_cluster_eco1,cell_area_um2,5913.71
+rsi_cluster_eco1,core_area_um2,245262
+rsi_cluster_eco1,die_area_um2,247126
+rsi_cluster_eco1,excepted_endpoints,2410
+rsi_cluster_eco1,exceptions,28
+rsi_cluster_eco1,hold_slack_ns,0.000942
+rsi_cluster_eco1,max_delays_ns,73
+rsi_cluster_eco1,multicycles,19
+rsi_cluster_eco1,period_ns,1
+rsi_cluster_eco1,power_mw,464.766
+rsi_cluster_eco1,setup_slack_ns,0.041174
+rsi_cluster_eco1,synth_cells,23300
+rsi_cluster_eco1,timed_endpoints,92101
+rsi_cluster_eco1,wire_length_um,1.00015e+06
 rsi_partition,bench_lost_cycles_per_step,56
 rsi_partition,bench_peak_end_ns,4376
 rsi_partition,bench_peak_start_ns,648.5
