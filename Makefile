@@ -72,9 +72,8 @@ ci:
 # levels, the sign-off command on each ECO configuration, the own checks on the ECO's outputs; the
 # partition's whole run must exist before the top's, whose levels check reads it
 signoff:
-	$(MAKE) partition-views
-	$(MAKE) cluster-final
-	$(MAKE) eco1-layout eco1-check-floorplan eco1-image
+	$(MAKE) eco1-layout
+	$(MAKE) eco1-check-floorplan eco1-image
 	$(MAKE) eco1-partition-signoff
 	$(MAKE) eco1-cluster-signoff
 	$(MAKE) checks-eco1

@@ -106,8 +106,11 @@ $(ECO1_CLUSTER_BUILD)/final.gds: $(ECO1_PARTITION_VIEWS)/rsi_partition.lef $(CLU
 eco1-cluster-signoff: eco1-cluster eco1-source
 	cd $(REPO_ROOT) && signoff run signoff/rsi_cluster_eco1.toml -j $(CLUSTER_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# both levels of release 1.1, from release 1.0's routed databases
-eco1-layout: eco1-cluster
+# both levels of release 1.1, from release 1.0's routed databases, which are built first
+eco1-layout:
+	$(MAKE) --no-print-directory partition-views
+	$(MAKE) --no-print-directory cluster-final
+	$(MAKE) --no-print-directory eco1-cluster
 
 # pictures of the changed partition, the added cells marked
 .PHONY: eco1-image
