@@ -88,3 +88,12 @@ Flat hold at FF reads +1.9 ps against +1.1 ps on release 1.0's outputs, and
 the setup from latches +112.1 ps against +176.4 ps: the moved chain cuts give
 the entry latches of chains 1 to 3 other first flops. Both changes lie in
 scan connections, not in functional paths.
+
+Rebuilt from a clean checkout
+-----------------------------
+
+``make eco1-layout eco1-check-floorplan`` on a clean checkout of ``30847dc``
+with an empty home folder and an empty ``build/`` took 10 minutes 17 seconds
+and gave final DEFs of r17, c25, partition e1 and top e1, e1's chain list and
+its abstract equal byte for byte to those that the runs above signed off.
+The sign-off runs themselves were not repeated there.
