@@ -3,8 +3,9 @@ Verification plan
 
 The block is verified against *Interface* at three levels. A self-checking
 testbench of the whole cluster, written from the specification alone, runs
-eleven directed and random runs in the RTL and on the netlists, and checks
-every output cycle against a reference model. The sign-off command judges that
+eleven directed and random runs in the RTL and on the netlists (twelve in
+release 1.1, with ``errors``), and checks every output cycle against a
+reference model. The sign-off command judges that
 testbench, its coverage and the mutants that it catches. The project's own
 scripts cover scan, reset and timing questions that neither of these reaches.
 The crossbar and partition protocols were model-checked before their RTL, as
@@ -296,7 +297,7 @@ patched copy of the sources (``make function-eco1``), on every landing. Those
 of release 1.0, whose RTL and bench are locked, run with ``make
 function-release``, outside CI. Equivalence of the netlists with the RTL is proved
 separately, and the clock-domain crossings are checked structurally by the
-sign-off command. At the partition level the command runs all eleven runs
+sign-off command. At the partition level the command runs all eleven runs (twelve in release 1.1)
 through the cluster and judges ``u_part0``.
 
 .. list-table:: Function checks on the RTL, ``signoff run CONFIG --only design,bench,coverage,mutants``
