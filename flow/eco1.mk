@@ -134,3 +134,9 @@ checks-eco1:
 	  PARTITION_SIGNOFF=$(REPO_ROOT)/build/signoff/rsi_partition_eco1 TOP_SIGNOFF=$(REPO_ROOT)/build/signoff/rsi_cluster_eco1 \
 	  PARTITION_CHAINS=$(ECO1_PARTITION_BUILD)/scan_chains.txt TOP_CHAINS=$(ECO1_CLUSTER_BUILD)/scan_chains.txt \
 	  PARTITION_SYNTH_NETLIST=$(ECO1_PARTITION_BUILD)/synth.v RTL_DIR=$(ECO1_SOURCE)/rtl BENCH_DIR=$(ECO1_SOURCE)/tb
+
+# hand-off views of release 1.1, as make views writes release 1.0's
+.PHONY: views-eco1
+views-eco1: eco1-cluster
+	$(MAKE) --no-print-directory views VIEWS_BUILD=$(REPO_ROOT)/build/views_eco1 \
+	  VIEWS_PARTITION_RESULTS=$(ECO1_PARTITION_RESULTS) VIEWS_CLUSTER_RESULTS=$(ECO1_CLUSTER_RESULTS)
