@@ -204,7 +204,13 @@ after its north transfer) and the edge at which it would have been written
 simulator.
 
 Each check was seen to fail on a copy of the release 1.1 RTL with one
-deliberate fault. The copies were made for that and are not kept.
+deliberate fault. The faults are kept as patches in
+``tests/cases/eco1_faults``, and ``make eco1-faults`` runs ``errors`` on each
+of them, where it must fail, and on the legal variants in
+``tests/cases/eco1_variants``, where it must pass (record *Release 1.1 errors
+run on deliberate faults*). Each bad input in the table failed its check
+there. Failures beyond the 40 that the bench prints were read once on a copy
+of the bench with that limit raised.
 
 .. list-table::
    :header-rows: 1
@@ -249,27 +255,47 @@ deliberate fault. The copies were made for that and are not kept.
        ring cycles (four phases of the reset against the reads): each read
        returns the old count or 0, never the old count after a 0, and the last
        ten, more than 32 ring cycles after the end of the reset, return 0. Some
-       reads return each value.
-     - The reset leaving the Gray copy of the count, the reset leaving the
-       count, the mixture above.
+       reads return each value. Three skips then read back as 3.
+     - The reset leaving the Gray copy of the count, the mixture above. The
+       reset leaving the count (cleared by the ring reset instead) fails the
+       three skips.
    * - A load and four skips waiting at the pins at the end of a core reset,
        taken in the first cycle. With a clear in force before the reset they
        read back as 4 (6 after two more skips past the bound). With a clear
        waiting at the reset, or reaching its node during it, they may be
        cleared, and only the two later skips must count.
-     - The first transfer after the reset ignored. The first-cycle checks
-       themselves (the load and the beat taken in the first cycle that their
-       ready is high) failed on no bad input that was tried.
+     - Partition 7's ``srch_req_ready`` or link 0's ``row_ready`` rising one
+       cycle after the other ports' (the first-cycle checks). The first load
+       or the first beat after the reset taken at the pins and dropped inside
+       (the counts).
    * - A clear during BIST: 0 after BIST, then two skips read back as 2.
-     - Clear ignored.
+     - Clear ignored, clear ignored while BIST runs.
 
 A clear applied one core cycle after the loading edge passed the run. At the
 ports it cannot be told from a transfer one cycle slower, which the 16-cycle
 bound allows, because no port shows the loading edge itself. Inside the window
-of a ring reset the RTL took the clear at every offset that was tried, so the
-outcome in which it is dropped was accepted but never seen. Metastability is
-not simulated, so a mixture of two counts appears only on the bad input that
-delays one Gray bit.
+of a ring reset the RTL takes the clear at every offset that is tried. A
+variant that undoes the clear when a ring reset reaches the node within 16
+ring cycles of the write dropped it at offsets of 1, 4 and 8 ring cycles and
+passed, so the dropped outcome is accepted. A variant that starts the
+clear's transfer ten ring cycles after the write, which the 16-cycle bound
+allows, fails the run. The counts read right after a clear (before the ring
+reset, the core reset and the clear of 90 to 93) are compared exactly without
+waiting for the clear to be in force, so they need the loading edge before the
+write's data flit has returned. The case stays in the set as a listed miss,
+and ``make eco1-faults`` fails on it.
+
+The first-cycle checks compare the cycle in which the waiting load and beat
+are taken with the first cycle in which any engine's or any link's ready is
+high. The bench presents both from before the end of the reset and counts a
+transfer as taken at the first edge with valid and ready high, so no transfer
+can be left or delayed at the pins while its own ready is high. The checks
+fail only when the waiting port's ready rises after another port's. Every
+ready delayed by one cycle passes, as *Interface* allows, and a transfer
+dropped inside after the pins took it is seen only by the count.
+
+Metastability is not simulated, so a mixture of two counts appears only on
+the bad input that delays one Gray bit.
 
 Sign-off checks of function
 ---------------------------

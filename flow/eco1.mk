@@ -6,7 +6,7 @@ ECO1_PATCHES := $(REPO_ROOT)/eco/rtl.patch $(wildcard $(REPO_ROOT)/eco/tb.patch)
 ECO1_PARTITION_BUILD := $(ECO1_BUILD)/rsi_partition
 ECO1_PARTITION_RTL = $(foreach unit,$(PARTITION_UNITS),$(ECO1_SOURCE)/rtl/rsi_$(unit).sv)
 
-.PHONY: eco1-source eco1-synth
+.PHONY: eco1-source eco1-synth eco1-faults
 
 # The copy is made afresh each time, and files are replaced only where their content
 # changed, so that later stages restart only from a real change.
@@ -16,6 +16,10 @@ eco1-source:
 	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_BUILD)/fresh < $$patch || exit 1; done
 	rsync -r --checksum --delete $(ECO1_BUILD)/fresh/ $(ECO1_SOURCE)/
 	rm -rf $(ECO1_BUILD)/fresh
+
+# the errors run against deliberate faults of the patched RTL and legal variants of it, outside CI and sign-off
+eco1-faults: eco1-source
+	$(REPO_ROOT)/tests/run_eco1_faults.sh
 
 # the patched partition, synthesized as release 1.0 was
 eco1-synth:
