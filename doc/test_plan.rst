@@ -200,8 +200,12 @@ they have left it, with partition 0 beside it on the same picture. Every skip
 is a beat five lines past the completed ones, so each one counts. A skip is
 decided between the edge at which its beat enters the refill FIFO (three cycles
 after its north transfer) and the edge at which it would have been written
-(five cycles after). The run takes about 65,000 cycles, 3.5 s in the
-simulator.
+(five cycles after). The skips that set up a count which the run compares
+exactly are sent only after the last clear's bound has passed, so that a clear
+taken late within its bound cannot change them. The last case maps every
+partition to the picture and clears each in turn, because every partition
+has its own read mask. The run takes about 71,500 cycles, 1.9 s in the
+sign-off command's simulator.
 
 Each check was seen to fail on a copy of the release 1.1 RTL with one
 deliberate fault. The faults are kept as patches in
@@ -270,6 +274,16 @@ of the bench with that limit raised.
        (the counts).
    * - A clear during BIST: 0 after BIST, then two skips read back as 2.
      - Clear ignored, clear ignored while BIST runs.
+   * - Every partition, after three skips, in a train of its own: a read
+       before the clear returns the count, and three reads that reach the
+       node 1, 3 and 5 ring cycles after the clear's write return 0. The
+       clear is written alone, 2 ring cycles after a ``RANGE`` write of the
+       same value (while its transfer is under way) and 8 after it (just after
+       the transfer has ended).
+     - Partition 6's reads held at 0 only while the loaded flag is low, not
+       from the clear write until its transfer has ended. The reads return the
+       old count in ring cycles 1 to 4 after a clear written alone and 1 to 8
+       after one written during a transfer.
 
 A clear applied one core cycle after the loading edge passed the run. At the
 ports it cannot be told from a transfer one cycle slower, which the 16-cycle
@@ -279,11 +293,14 @@ variant that undoes the clear when a ring reset reaches the node within 16
 ring cycles of the write dropped it at offsets of 1, 4 and 8 ring cycles and
 passed, so the dropped outcome is accepted. A variant that starts the
 clear's transfer ten ring cycles after the write, which the 16-cycle bound
-allows, fails the run. The counts read right after a clear (before the ring
-reset, the core reset and the clear of 90 to 93) are compared exactly without
-waiting for the clear to be in force, so they need the loading edge before the
-write's data flit has returned. The case stays in the set as a listed miss,
-and ``make eco1-faults`` fails on it.
+allows, dropped it at 1 and 4 ring cycles and passes. It would fail the counts
+set up after a clear (before the clear of 90 to 93, the ring reset and the core
+reset) if their skips were sent as soon as the write's data flit returned,
+because they would then need the loading edge at about that time. This is why
+those skips wait for the bound. The mutant that holds the transfer's
+``pending`` flag at 1 delays a clear by up to about five ring cycles, inside
+the bound, and survives the run for that reason (record *Release 1.1 errors
+run on deliberate faults*).
 
 The first-cycle checks compare the cycle in which the waiting load and beat
 are taken with the first cycle in which any engine's or any link's ready is
@@ -344,6 +361,22 @@ through the cluster and judges ``u_part0``.
      - 165 of 166
      - 27 of 30
      - 20 of 20
+   * - ``rsi_cluster_eco1``
+     - 764 of 764
+     - 322 of 324
+     - 28 of 30
+     - 17 of 20, and 1 proved equivalent
+   * - ``rsi_partition_eco1``
+     - 494 of 494
+     - 170 of 171
+     - 28 of 30, and 2 proved equivalent
+     - 20 of 20
+
+The rows of release 1.1 come from the bench in which exact counts wait for a
+clear's bound and every partition is cleared. The release 1.1 sign-off run used
+the bench before that change, which caught 29 of 30 mutants at the partition
+and 27 of 30 at the top (record *Release 1.1: make signoff from a clean
+checkout*).
 
 The branches left are the ``test_mode`` selects of the reset synchronizer and
 of the bank's capture register, which functional runs hold at 0. The eleven
@@ -418,6 +451,18 @@ come from reading the RTL, and a row names any run that supports its reason.
        (``proofs/spread99.log``). That verdict neither confirms nor refutes
        the reason above, which therefore still rests on the reading. No other
        proof was run.
+
+The top-level draw of release 1.1 (``signoff run signoff/rsi_cluster_eco1.toml
+--only mutants``) kept one more survivor, mutant 8, which reduces the read mask
+of ``ERRORS`` in ``u_part6`` to the loaded flag. Reads then return the old
+count for a few ring cycles after a clear write, which *Interface* forbids
+(Clearing ERRORS). It survived because the ``errors`` run cleared only
+partition 7 at the time. The run now clears every partition, and the mutant,
+kept as the fault ``clear_hide_terms_removed`` on partition 6, fails it (record
+*Release 1.1 errors run on deliberate faults*). The top-level draw repeated
+with this bench caught it, 28 of 30 in all (``signoff run
+signoff/rsi_cluster_eco1.toml -j 3 --only bench,coverage,mutants,gatesim``),
+so the table above does not list the mutant.
 
 Own checks
 ----------
