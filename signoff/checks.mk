@@ -38,7 +38,7 @@ $(foreach name,$(CHECK_PATHS),$(eval override $(name) := $(abspath $($(name)))))
 CHECKS = reset-x reset-x-netlist scan-partition scan-cluster scan-paths flat-timing targets bist
 BAD_CASES = bad-reset-x bad-scan bad-scan-paths bad-flat-timing bad-flat-timing-latch bad-targets bad-bist
 
-.PHONY: checks checks-bad $(addprefix check-,$(CHECKS) bist-synth) $(addprefix check-,$(BAD_CASES)) \
+.PHONY: checks checks-bad $(addprefix check-,$(CHECKS) bist-synth) $(addprefix check-,$(BAD_CASES)) check-bad-flat-hold \
   prove-prefetch-mutant prove-prefetch-mutant-bad
 
 checks:
@@ -153,11 +153,14 @@ FLAT_PARTITIONS ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_par
 FLAT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(KIT)/lef/fakeram_256x64.lef
 
+# least hold slack in ps, in every mode at both corners (0 for releases 1.0 and 1.1)
+FLAT_HOLD_MIN_PS ?= 0
+
 # $(call flat_session,MODE,CORNER,TOP_NETLIST,PARTITION_NETLIST,TOP_SPEF,PARTITION_SPEF,PARTITIONS,SDC)
 flat_session = FLAT_MODE=$(strip $(1)) FLAT_CORNER=$(strip $(2)) FLAT_LIBERTY="$(strip $(call flat_liberty,$(strip $(2))))" \
   FLAT_LEFS="$(strip $(FLAT_LEFS))" FLAT_TOP_NETLIST=$(strip $(3)) FLAT_PARTITION_NETLIST=$(strip $(4)) \
   FLAT_TOP_SPEF=$(strip $(5)) FLAT_PARTITION_SPEF=$(strip $(6)) FLAT_PARTITIONS="$(strip $(7))" FLAT_SDC=$(strip $(8)) \
-  $(call check_timing,$(CHECKS_DIR)/flat_timing.tcl);
+  FLAT_HOLD_MIN_PS="$(strip $(FLAT_HOLD_MIN_PS))" $(call check_timing,$(CHECKS_DIR)/flat_timing.tcl);
 
 check-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(foreach vt,RVT LVT SLVT,\
     $(LIBERTY_COPIES)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
@@ -186,6 +189,22 @@ check-bad-flat-timing-latch: $(foreach vt,RVT LVT SLVT,$(LIBERTY_COPIES)/asap7sc
 	  --command '$(call flat_session,func,SS,$(CHECKS_CASES)/flat_timing_latch/top.v,\
 	    $(CHECKS_CASES)/flat_timing_latch/partition.v,$(CHECKS_CASES)/flat_timing_latch/top.spef,\
 	    $(CHECKS_CASES)/flat_timing_latch/partition.spef,u_part0 u_part1,$(CHECKS_CASES)/flat_timing_latch/top.sdc)'
+
+# Release 1.1's sign-off outputs against a 5 ps hold floor at FF, where they hold +1.9 ps. The case needs those
+# outputs in build/signoff, which a clean build of a later release does not make, so it stays out of checks-bad.
+FLAT_HOLD_CASE_TOP = $(SIGNOFF_BUILD)/rsi_cluster_eco1
+FLAT_HOLD_CASE_PARTITION = $(SIGNOFF_BUILD)/rsi_partition_eco1
+
+check-bad-flat-hold: override FLAT_HOLD_MIN_PS = 5
+check-bad-flat-hold: $(foreach vt,RVT LVT SLVT,$(LIBERTY_COPIES)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+	rm -rf $(CHECKS_BUILD)/bad-flat-hold $(CHECKS_RESULTS)/bad-flat-hold.txt
+	$(RUN_CHECK) --bad "release 1.1's sign-off outputs under a 5 ps hold floor" \
+	  --results $(CHECKS_RESULTS)/bad-flat-hold.txt --log $(CHECKS_BUILD)/bad-flat-hold/timing.log \
+	  --folder $(CHECKS_ROOT) --own-verdicts --expect flat_func_FF \
+	  --caught-by 'CHECK flat_func_FF FAIL setup \+[0-9.]+ ps at flops, macros and ports, \+[0-9.]+ ps from latches, \+[0-9.]+ ps at latches .*, hold \+[0-9.]+ ps \(floor \+5\.0 ps\), 0 drivers' \
+	  --command '$(call flat_session,func,FF,$(FLAT_HOLD_CASE_TOP)/layout/final.v,$(FLAT_HOLD_CASE_PARTITION)/layout/final.v,\
+	    $(FLAT_HOLD_CASE_TOP)/parasitics/FF.spef,$(FLAT_HOLD_CASE_PARTITION)/parasitics/FF.spef,$(FLAT_PARTITIONS),\
+	    $(CONSTRAINTS_DIR)/rsi_cluster/func.sdc)'
 
 # the scan ports' multicycle paths: in every mode at 1 GHz, scan data reaches only scan inputs whose enable is 0,
 # and scan_out only chain ends (scan_paths.tcl)

@@ -2,6 +2,17 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set check flat_${mode}_$corner
 
+# hold floor in ps, 0 for none
+set hold_floor ""
+if {[info exists ::env(FLAT_HOLD_MIN_PS)]} {
+  set hold_floor $::env(FLAT_HOLD_MIN_PS)
+}
+if {![regexp {^\+?(\d+\.?\d*|\.\d+)$} $hold_floor]} {
+  puts "CHECK $check FAIL cannot run: the hold floor FLAT_HOLD_MIN_PS is '$hold_floor', not a number of ps, 0 or more"
+  exit 1
+}
+set hold_floor [scan [string trimleft $hold_floor +] %f]
+
 # every file is looked for before the first read, so that a missing one fails the check by name
 proc need {path} {
   if {![file isfile $path]} {
@@ -174,7 +185,7 @@ if {![info exists unannotated]} {
   puts "CHECK $check FAIL cannot judge the $latch_count latches: no constrained path into or out of them,\
     or $borrow_unread latch ends without a borrow report"
 } else {
-  set failed [expr {$setup_flops < 0 || $hold < 0 || $unannotated > 0}]
+  set failed [expr {$setup_flops < 0 || $hold < $hold_floor || $unannotated > 0}]
   set figures "setup [figure $setup_flops] ps at flops, macros and ports"
   if {$latch_count > 0} {
     set failed [expr {$failed || $setup_latches < 0 || $setup_from_latches < 0}]
@@ -184,6 +195,10 @@ if {![info exists unannotated]} {
   } else {
     append figures ", no latch"
   }
-  puts [format "CHECK %s %s %s, hold %s ps, %d drivers without parasitics" $check \
-    [expr {$failed ? "FAIL" : "PASS"}] $figures [figure $hold] $unannotated]
+  set hold_figure "[figure $hold] ps"
+  if {$hold_floor > 0} {
+    append hold_figure " (floor [figure $hold_floor] ps)"
+  }
+  puts [format "CHECK %s %s %s, hold %s, %d drivers without parasitics" $check \
+    [expr {$failed ? "FAIL" : "PASS"}] $figures $hold_figure $unannotated]
 }
