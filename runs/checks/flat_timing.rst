@@ -144,3 +144,77 @@ end whose report holds no borrow lines fails the check rather than passing it.
 
 Not run yet: the check on its default inputs in ``build/signoff``, which waits
 for the top's rebuilt layout and its sign-off run.
+
+Hold floor for release 1.2
+--------------------------
+
+Release 1.2 must keep at least +5 ps of hold at FF across the hierarchy, a
+margin for crosstalk, which is not analysed. The make variable
+``FLAT_HOLD_MIN_PS`` sets the least hold slack in ps that each session
+accepts, and release 1.2 must be checked with ``FLAT_HOLD_MIN_PS=5``. The
+default is 0, which keeps the verdicts and lines of releases 1.0 and 1.1. A
+floor above 0 is printed after the hold figure, for example ``hold +1.9 ps
+(floor +5.0 ps)``, and a worst hold slack below it fails the session. The
+slack is compared before rounding, so +4.96 ps is shown as +5.0 ps and still
+fails a 5 ps floor.
+
+The floor applies in every mode at both corners. Only FF needs it, but SS
+holds +23.8 ps on release 1.1, so one value serves both. A value that is not
+a plain number of ps, 0 or more, fails each session as unable to run. Four
+such values were tried on ``b32ce2a`` with ``FLAT_MODES=func
+FLAT_CORNERS=FF``, and a direct run of the script without the variable gave
+the line of the empty value:
+
+.. code-block:: text
+
+   CHECK flat_func_FF FAIL cannot run: the hold floor FLAT_HOLD_MIN_PS is 'abc', not a number of ps, 0 or more
+   CHECK flat_func_FF FAIL cannot run: the hold floor FLAT_HOLD_MIN_PS is '', not a number of ps, 0 or more
+   CHECK flat_func_FF FAIL cannot run: the hold floor FLAT_HOLD_MIN_PS is '-1', not a number of ps, 0 or more
+   CHECK flat_func_FF FAIL cannot run: the hold floor FLAT_HOLD_MIN_PS is '5 ps', not a number of ps, 0 or more
+
+``make -f signoff/checks.mk check-bad-flat-hold`` is the floor's bad input.
+It times release 1.1's sign-off outputs (``build/signoff/rsi_partition_eco1``
+and ``build/signoff/rsi_cluster_eco1``) in ``func`` at FF under a 5 ps floor.
+It is caught only by a failing line whose setup and hold figures are all
+positive and whose drivers are all annotated, so that nothing but the floor
+can have failed it. The target needs release 1.1's outputs in
+``build/signoff``, which a clean build of release 1.2 does not make, so it is
+not part of ``make checks-bad``.
+
+The runs below were made on ``b32ce2a`` with ``CHECKS_THREADS=4`` and
+``CHECKS_BUILD=build/checks_flat_hold``, and with
+``PARTITION_SIGNOFF=build/signoff/rsi_partition_eco1`` and
+``TOP_SIGNOFF=build/signoff/rsi_cluster_eco1`` for ``check-flat-timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Floor
+     - Result
+   * - ``check-bad-flat-hold``
+     - 5 ps
+     - ``flat_func_FF`` fails with hold +1.9 ps, the case is caught, 19 s
+   * - ``check-flat-timing``
+     - 0
+     - all ten items pass, hold +1.9 ps at FF and +23.8 ps at SS, in 3
+       minutes, and the lines equal those of ``make checks-eco1``
+   * - ``check-flat-timing FLAT_CORNERS=SS FLAT_HOLD_MIN_PS=5``
+     - 5 ps
+     - all five items pass, hold +23.8 ps (floor +5.0 ps)
+   * - ``check-bad-flat-timing``, ``check-bad-flat-timing-latch``
+     - 0
+     - both caught, lines unchanged
+
+.. code-block:: text
+
+   CHECK flat_func_FF FAIL setup +260.6 ps at flops, macros and ports, +315.9 ps from latches, +114.1 ps at latches borrowing up to 0.0 of 496.9 ps (58 latches), hold +1.9 ps (floor +5.0 ps), 0 drivers without parasitics
+   CHECK bad_flat_func_FF PASS caught release 1.1's sign-off outputs under a 5 ps hold floor: setup +260.6 ps at flops, macros and ports, +315.9 ps from latches, +114.1 ps at latches borrowing up to 0.0 of 496.9 ps (58 latches), hold +1.9 ps (floor +5.0 ps), 0 drivers without parasitics
+   CHECK flat_func_FF PASS setup +260.6 ps at flops, macros and ports, +315.9 ps from latches, +114.1 ps at latches borrowing up to 0.0 of 496.9 ps (58 latches), hold +1.9 ps, 0 drivers without parasitics
+
+The first line is the session's own (``bad-flat-hold/timing.log``), the
+second the bad case's verdict and the third the floor-0 run on the same
+inputs. Not run: the floor at FF in the
+modes other than ``func`` (at floor 0 they hold the same +1.9 ps), and the
+check on release 1.0's outputs, whose lines at floor 0 have the format shown
+here for release 1.1.
