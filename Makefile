@@ -6,12 +6,13 @@ include flow/cluster.mk
 include signoff/checks.mk
 include flow/views.mk
 include flow/eco1.mk
+include flow/compact.mk
 
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
 .PHONY: help sim model lock function-partition function-cluster function-release function-eco1 early-partition early-cluster \
-  early-eco1 ci signoff signoff-release images
+  early-eco1 early-compact ci signoff signoff-1.1 signoff-release images
 
 help:
 	@echo "make sim               testbench runs on the RTL"
@@ -20,11 +21,14 @@ help:
 	@echo "make function-release  function checks of release 1.0 at both levels (outside CI)"
 	@echo "make function-eco1     function checks of release 1.1 on the patched partition, in CI"
 	@echo "make early-eco1        constraints of release 1.1 on the patched partition's netlist, in CI"
-	@echo "make signoff           release 1.1: both levels from a clean checkout to GDS, the ECO, the sign-off command and own checks"
+	@echo "make signoff           release 1.2: release 1.1's partition and the compact top from a clean checkout to GDS,"
+	@echo "                       the sign-off command on both and the own checks"
+	@echo "make signoff-1.1       release 1.1 as it was signed off: both levels to GDS, the ECO, the sign-off command and own checks"
 	@echo "make signoff-release   release 1.0 as it was signed off: both levels to GDS, the sign-off command and own checks"
 	@echo "                       (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the release bars;"
 	@echo "                       the command refuses both at once)"
-	@echo "make views             hand-off views of both levels from their routed databases, in build/views"
+	@echo "make views             hand-off views of release 1.0's levels, in build/views (views-eco1: release 1.1,"
+	@echo "                       views-compact: release 1.2)"
 
 # testbench
 sim:
@@ -60,6 +64,11 @@ early-partition: $(PARTITION_BUILD)/placed.def
 early-cluster: $(CLUSTER_BUILD)/synth.v
 	signoff run signoff/rsi_cluster.toml -j $(SIGNOFF_JOBS) --early $(CLUSTER_BUILD)/synth.v --out $(CI_OUT)/early_cluster
 
+# the compact top's configuration on release 1.0's synthesized top netlist, in CI
+early-compact: $(CLUSTER_BUILD)/synth.v
+	signoff run signoff/rsi_cluster_compact.toml -j $(SIGNOFF_JOBS) --early $(CLUSTER_BUILD)/synth.v \
+	  --out $(CI_OUT)/early_compact
+
 # the patched partition is not placed in CI, and no taps are judged on its netlist
 early-eco1: eco1-synth
 	signoff run signoff/rsi_partition_eco1.toml -j $(SIGNOFF_JOBS) --early $(ECO1_PARTITION_BUILD)/synth.v \
@@ -68,10 +77,20 @@ early-eco1: eco1-synth
 ci:
 	scripts/ci.sh
 
-# release 1.1, the design now shipped: release 1.0's layouts from a clean checkout, the ECO at both
-# levels, the sign-off command on each ECO configuration, the own checks on the ECO's outputs; the
-# partition's whole run must exist before the top's, whose levels check reads it
+# release 1.2, the design now built: release 1.0's partition, the ECO to release 1.1's partition, the
+# compact top; the sign-off command on the partition's ECO configuration and on the compact top, then the
+# own checks on their outputs with the flat hold floor of +5 ps; the partition's whole run must exist
+# before the top's, whose levels check reads it
 signoff:
+	$(MAKE) compact-layout
+	$(MAKE) eco1-check-floorplan eco1-image compact-checks compact-routed-image
+	$(MAKE) eco1-partition-signoff
+	$(MAKE) compact-signoff
+	$(MAKE) checks-compact
+
+# release 1.1 as it was signed off: release 1.0's layouts, the ECO at both levels, both ECO sign-offs
+# and the own checks on the ECO's outputs
+signoff-1.1:
 	$(MAKE) eco1-layout
 	$(MAKE) eco1-check-floorplan eco1-image
 	$(MAKE) eco1-partition-signoff
