@@ -236,7 +236,7 @@ proc output_of {inst} {
 }
 
 # scan inputs, lockup latches and partition pins behind a net, through the
-# buffers and inverters that repair put in
+# buffers, delay cells and inverters that repair put in
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -254,7 +254,7 @@ proc scan_loads {net} {
             || ([string match SDFH* $master] && $pin eq "SI")
             || ([string match DLL* $master] && $pin eq "D")} {
           lappend found $iterm
-        } elseif {[regexp {^(BUF|INV)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
           lappend next [[output_of $inst] getNet]
         }
       }
@@ -327,7 +327,7 @@ for {set k 0} {$k < 32} {incr k} {
     }
     set buffer ""
     foreach iterm [$out_net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
         set buffer [$iterm getInst]
       }
     }
