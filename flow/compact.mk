@@ -6,7 +6,7 @@ COMPACT_RESULTS = $(COMPACT_BUILD)/flow/results/asap7/rsi_cluster/base
 COMPACT_CONFIG = $(REPO_ROOT)/flow/rsi_cluster_compact/config.mk
 COMPACT_SIGNOFF_JOBS ?= $(CLUSTER_SIGNOFF_JOBS)
 # the layout repeats exactly only at the thread count that it was built with
-COMPACT_THREADS ?= 8
+COMPACT_THREADS ?= 7
 
 # the top's own flow, run on the compact settings, release 1.1's partition views and GDS, and a copy
 # of release 1.0's synthesized netlist, which it never remakes
@@ -63,7 +63,9 @@ compact-early: compact-export
 	cd $(REPO_ROOT) && signoff run signoff/rsi_cluster_compact.toml -j $(CLUSTER_THREADS) \
 	  --early $(COMPACT_BUILD)/placed.def --out $(COMPACT_BUILD)/early
 
-compact-signoff: compact-final eco1-source
+# the configuration's power sources must be the bump plan of this layout
+compact-signoff: compact-final compact-export eco1-source
+	python3 $(REPO_ROOT)/scripts/config_sources.py $(REPO_ROOT)/signoff/rsi_cluster_compact.toml $(COMPACT_BUILD)/bumps.toml
 	cd $(REPO_ROOT) && signoff run signoff/rsi_cluster_compact.toml -j $(COMPACT_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # release 1.1's layouts, then the compact top

@@ -41,9 +41,9 @@ foreach link {0 1 2 3 4 5 6 7} {
   if {$link == 4} {
     lappend expected clk rst_n
   }
-  foreach base {row_valid row_ready row_last row_picture row_line row_group row_data} width {1 1 1 4 12 8 128} {
-    for {set bit 0} {$bit < $width} {incr bit} {
-      lappend expected "$base\[[expr {$link * $width + $bit}]\]"
+  foreach base {row_valid row_ready row_last row_picture row_line row_group row_data} bits {1 1 1 4 12 8 128} {
+    for {set bit 0} {$bit < $bits} {incr bit} {
+      lappend expected "$base\[[expr {$link * $bits + $bit}]\]"
     }
   }
 }

@@ -75,6 +75,26 @@ if {$arrangement eq "repeaters"} {
     set left [expr {$left - $left % $site}]
     fence repeater_$index [list $left $strip_bottom [expr {$left + $width}] $strip_top] $insts
   }
+
+  # The entries' clock gates take their enable from row_valid with the
+  # port's late budget, and clock well ahead of their registers, so their
+  # enable path is the link's tightest: each link's two gates stand under
+  # its row_valid pin.
+  set gate_box [expr {round($::env(COMPACT_GATE_BOX) * $dbu)}]
+  if {$gate_box > 0} {
+    set gates [dict create]
+    foreach inst [$block getInsts] {
+      if {[regexp {^g_link\[(\d+)\]\.u_link\.g_entry\[\d+\]\.u_clock_gate\.u_icg$} [string map {\\ {}} [$inst getName]] -> link]} {
+        dict lappend gates $link $inst
+      }
+    }
+    dict for {link insts} $gates {
+      set pin [$block findBTerm "row_valid\[$link\]"]
+      set x [lindex [$pin getFirstPinLocation] 1]
+      set left [expr {$x - $gate_box / 2 - ($x - $gate_box / 2) % $site}]
+      fence link_gates_$link [list $left [expr {$strip_top - $gate_box}] [expr {$left + $gate_box}] $strip_top] $insts
+    }
+  }
   return
 }
 

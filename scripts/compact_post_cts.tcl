@@ -19,7 +19,10 @@ set gates [lmap inst [$block getInsts] {
   }
   set inst
 }]
-if {[llength $gates] != 16} {
+if {$advance <= 0} {
+  set gates {}
+  puts "link branch: none"
+} elseif {[llength $gates] != 16} {
   utl::error FLW 71 "[llength $gates] link clock gates, 16 expected"
 }
 
