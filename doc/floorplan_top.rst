@@ -502,3 +502,98 @@ The stock tree, which c14 had built with the constraints of placement, gave
 the core clock 386 to 788 ps of latency, 11,234 hold buffers and -720 ps of
 setup. The whole sign-off run of the routed top is recorded in
 *Top sign-off*.
+
+Compact top
+~~~~~~~~~~~
+
+.. image:: images/rsi_cluster_compact.png
+   :width: 640
+
+Release 1.2 lays the same netlist out on a shorter north strip, over
+release 1.1's partition. The flow is release 1.0's with the compact settings
+(``flow/compact.mk``, ``flow/rsi_cluster_compact/config.mk``), and only the
+strip's height and arrangement, the hold margin and the placement of the
+links' clock gates differ. The runs that chose them are recorded in
+*k01 to k25: the top on a shorter outline*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size
+   * - north strip, 193 rows of 0.27 um
+     - 52.11 um
+   * - die height, 8.64 + 105.30 + 52.11
+     - 166.05 um
+   * - die, 1,366.092 x 166.05 um
+     - 226,840 um2 (release 1.0: 247,126 um2)
+
+Two figures set the height. The bumps stay on the 50 um grid centred on the
+die, and four rows of 16 um bumps need 3 x 50 + 16 = 166 um of die height,
+so the strip may be no lower than 166 - 8.64 - 105.30 = 52.06 um, which is
+52.11 um on the 0.27 um row grid. Three rows would carry a quarter less
+current into the strip, where the top's worst drop lies. The crossing at the
+die's centre is about 1,372 wires (eight beats of 164 bits, and some 60 scan,
+ring and test wires from the west edge). M2, M4 and M6 carry 27.8, 20.8 and
+15.6 tracks a micrometre, 64 in all, and with the platform's 25% margin and
+the supply rails and straps about 40 remain, so the crossing needs some
+34 um of fully used height and uses about 66% of the compact strip on
+average. On the guides of the release's global route the busiest vertical cut
+of the strip reads 79% and the strip's mean 43% (``scripts/congestion_map.py``,
+which counts guides and reads higher than the tracks in use), against 66% and
+31% on release 1.0's top.
+
+The partitions, the south strip, the channels and the pins' edges and order
+stay, and the north pins keep their x positions. The west pins start 2 um
+below the north-west corner as before, and are 1.44 um apart instead of
+1.584 um (*Integration notes*, Release 1.2).
+
+``scripts/compact_place.tcl`` takes release 1.0's fences and replaces its
+repeater fences. The crossbar stays unfenced at the die's centre, where the
+crossing is least. Each repeater, with its partition's core reset register,
+stands in a column 6.48 um wide over the full height of the strip, halfway
+between the centre and its partition's middle, instead of half the height:
+scaled to 52.11 um, release 1.0's half-height columns were the hottest part
+of the strip (run k14). Each link's two entry clock gates stand in a fence
+4.32 um square under its ``row_valid`` pin, since the gate's enable comes
+from that pin with 0.45 ns of the period spent outside the block, and the
+gate clocks some 200 ps ahead of the entries behind its own subtree (run
+k20).
+
+The grid keeps release 1.0's layers, widths and pitches on the shorter die,
+and ``scripts/cluster_bumps.tcl`` writes the 112 bumps, 28 by 4 from
+(8.046, 8.025) um, as the sign-off configuration's power sources
+(``scripts/config_sources.py`` keeps the configuration equal to them).
+
+The chains are stitched again in the new placement's order, as in release
+1.0: 32 top segments of 198 or 199 flops, each ahead of a partition chain of
+1,049, so the chains hold 1,247 or 1,248 flops (floorplan check on the
+placed layout).
+
+The top's hold repair aims at +5 ps at FF after the tree
+(``HOLD_SLACK_MARGIN = 5``) and at +6 ps on the extracted routes
+(``tools/compact_detail_route.tcl``), so that the top and the flat timing
+keep +5 ps of hold as a production margin, since crosstalk is not analysed.
+An earlier branch to the links' clock gates was tried first (run k23) and is
+off: it cost 32 ps of setup and saved no hold cell at the strip's centre,
+because the entries are 38% of the registers whose mean arrival the port
+budgets count from. ``make compact-checks`` holds the placed top to release
+1.0's floorplan checks and to the compact outline
+(``scripts/compact_outline.tcl``: die width, area of at most 226,900 um2, a
+strip of at most 52.11 um and the north pins' order).
+
+.. list-table:: Release 1.2's top at the flow's stages (run k24)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - global route: router's tightest area, edges over capacity
+     - 97%, 82 (detailed routing: 0 violations)
+   * - global route: setup at SS
+     - +22.4 ps
+   * - routed, the flow's extraction: setup at SS, hold at FF
+     - +63.5 ps, +6.1 ps
+   * - the top's cells, taps and fill left out
+     - 45,136 (release 1.0: 45,213)
+   * - hold cells, at the strip's centre
+     - 6,184, 4,547 (release 1.0: 5,842, 3,769)

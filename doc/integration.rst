@@ -9,6 +9,37 @@ motion-search engines. Ports, registers and behaviour are defined in
 *Interface*, the structure and budgets in *Design plan*, and the test access
 port in *TAP instructions and registers*.
 
+Release 1.2: the compact top
+----------------------------
+
+Release 1.2 changes only the top's outline and layout: the north strip is
+cut from 66.96 um to 52.11 um, so the block is 1,366.092 x 166.050 um
+(226,840 um2) instead of 1,366.092 x 180.900 um (247,126 um2). Ports, pin
+sides, the order of the pins on every edge, the clocks, the budgets and the
+partition (release 1.1's e1) are unchanged. ``make views-compact`` writes its
+views into ``build/views_compact``, as ``make views`` does for release 1.0.
+
+.. list-table:: Pins that moved
+   :header-rows: 1
+
+   * - Edge
+     - Release 1.0 and 1.1
+     - Release 1.2
+   * - north (``row_*``, ``clk``, ``rst_n``)
+     - on y = 180.900 um
+     - on y = 166.050 um, each at its former x (``clk`` at 682.908 um)
+   * - west (ring, TAP, scan)
+     - from y = 178.908 um down, 1.584 um apart
+     - from y = 164.028 um down, 1.440 um apart, in the same order
+   * - south (``srch_*``)
+     - on y = 0
+     - unchanged
+
+The bumps stay on the 50 um grid centred on the die, 28 columns by 4 rows,
+now from (8.046, 8.025) um, VDD at the south-west corner, and the M8 and M9
+mesh is redrawn for the new die. The top's own drop budget and the shared
+budget are unchanged (section *Power*).
+
 Views
 -----
 

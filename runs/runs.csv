@@ -87,3 +87,27 @@ c25,cluster,make signoff,41.2,0,0.9,,0,5914,45213
 e1,partition,eco sign-off,64.4,0,9.5,,0,3108,19542
 c25,cluster,release run,41.2,0,0.9,,0,5914,45213
 e1,cluster,eco sign-off,41.2,0,0.9,,0,5914,45213
+k01,cluster,global route,,,,,,,
+k02,cluster,global route,5.5,0,,220,,,46034
+k03,cluster,global route,-151.4,,,17170,,,50681
+k04,cluster,global route,-47.5,,,2,,,45229
+k05,cluster,global route,-8.5,,,2,,,45373
+k06,cluster,global route,-44.9,,,424,,,46194
+k07,cluster,global route,-4.2,,,26,,,47383
+k08,cluster,global route,-78.5,,,29346,,,51995
+k09,cluster,global route,,,,stopped,,,
+k10,cluster,global route,,,,stopped,,,
+k11,cluster,global route,-12.4,,,2,,,46588
+k12,cluster,global route,-34.5,,,5286,,,48986
+k13,cluster,global route,-47.2,,,5,,,46321
+k14,cluster,global route,-60.3,,,178,,,52060
+k15,cluster,global route,-56.3,,,8548,,,46516
+k16,cluster,global route,-30.9,,,12,,,48208
+k17,cluster,global route,7.7,,,4,,,46146
+k18,cluster,global route,-25.9,,,19,,,46835
+k19,cluster,route,14.3,0,6.0,,0,,48280
+k20,cluster,global route,-89.2,,,19,,,47180
+k21,cluster,global route,-23.7,,,20,,,49674
+k22,cluster,route,63.5,0,6.1,,0,,45136
+k23,cluster,route,31.4,0,6.1,,0,,45403
+k24,cluster,route,63.5,0,6.1,,0,,45136
