@@ -6,7 +6,8 @@ it. They worked concrete cases through it and kept only faults that they could
 show with a failing case: ordinary operation (O), limits, errors and mode
 changes (L), and budgets (B). A second review of the refill, watermark and
 reset cases (R) found five faults that the plan still had, and a review of the
-change of release 1.1, which clears ``ERRORS`` by a ring write, found four (E). Each is fixed in
+change of release 1.1, which clears ``ERRORS`` by a ring write, found four (E), and a review of release 1.2, the top on a shorter outline,
+found five against the budgets (A). Each is fixed in
 *Interface*, which therefore overrides the plan where the two differ.
 
 Runs are those of the cluster testbench, named by their ``+test=`` argument.
@@ -229,6 +230,55 @@ the step within it that builds the failing case.
        and placement, with cells removed and moved at 0 as targets.
      - The ``frozen`` and ``goals`` checks of ``signoff/rsi_partition_eco1.toml``
        (62 cells added, none removed or moved).
+   * - A1
+     - A strip of 48.6 um makes the die 162.54 um high, where four rows of
+       16 um bumps on the 50 um grid centred on the die need 166 um; three
+       rows carry a quarter less current into the strip, the top's worst
+       drop point.
+     - high
+     - The strip is cut to 52.11 um (193 rows), a die of 1,366.092 x
+       166.05 um, 226,840 um2, with four rows of 28 bumps; the goal is
+       ``die_area_um2`` of at most 226,900.
+     - The ``ir`` item of ``signoff/rsi_cluster_compact.toml`` and the shared
+       drop of ``make checks-compact``.
+   * - A2
+     - Release 1.0's hottest gcell read 92% at placement, about 1.8 times
+       the average, so a plain scaling of its fences to a shorter strip
+       overflows at the crossbar's centre.
+     - high
+     - The arrangement is laid out again and judged at global route on both
+       outlines before the strip is cut.
+     - Runs k01 to k25 (*k01 to k25: the top on a shorter outline*), with
+       their congestion maps. Scaled release 1.0 fences overflowed at
+       52.11 um (k14); release 1.2's arrangement routed there with no
+       violation (k24). No arrangement met the 78% figure at 66.96 um; the
+       record gives the cause.
+   * - A3
+     - Asking the hold repair for +5 ps (release 1.0's run c15) added about
+       10,600 cells, most at the strip's centre, which A2 finds tightest.
+     - high
+     - The margin is taken from the clock first where setup allows, and the
+       hold cells at the strip's centre are a figure of each run.
+     - The ``slack`` item and the ``hold_slack_ns`` goal of the compact
+       configuration; the centre's hold cells in each run's record. The
+       earlier branch to the links' clock gates was measured (k23) and saved
+       no cell there, so release 1.2 takes the margin from the repair.
+   * - A4
+     - The flat timing check fails only on negative hold, so a flat +1.9 ps
+       passes.
+     - high
+     - The flat check holds the hierarchy to +5 ps of hold at FF for release
+       1.2 (``FLAT_HOLD_MIN_PS``).
+     - ``make checks-compact``; ``check-bad-flat-hold`` fails on release
+       1.1's outputs (+1.9 ps against +5.0 ps).
+   * - A5
+     - A ``[frozen]`` table on release 1.0's final netlist has no pin
+       positions, so its pin order cannot be judged.
+     - low
+     - The table starts from release 1.0's final DEF and keeps ports and
+       pin order; outline, pin positions, placement and the scan order
+       change by design, and the logic is proved by ``equiv`` and ``rtl``.
+     - The ``frozen`` item of the compact configuration.
 
 Lesser points were carried into the plan without a failing case of their own:
 the credit round trip and the ``REFILL_DEPTH`` that it requires, the top's

@@ -481,11 +481,8 @@ netlists.
 The latency of a clear with the ``pending`` flag stuck was measured at 45
 write phases, not proved. The first counted skip came at six offsets one ring
 cycle apart, which suggests that the writes met every ring-cycle phase of the
-back-to-back transfers. The gate-level runs of release 1.1
-were not repeated with the changed bench.
+back-to-back transfers.
 
-The top-level draw was not repeated with the case that clears every
-partition, so the catch of mutant 8 there rests on the fault patch, which
-makes the same change. The new case reads each partition in fixed ring cycles
+The new case reads each partition in fixed ring cycles
 of one write phase against the core clock. The reads that a clear written
 during a core reset would expose (ring cycles 26 to 30 above) are not checked.
