@@ -231,8 +231,16 @@ Figures of each run at global route (stage ``5_1_grt``):
      - +22.4
      - 6,166 (4,529)
      - 79.4%
+   * - k25
+     - as k24
+     - 66.96
+     - 99%
+     - 1
+     - +33.2
+     - 6,422 (4,366)
+     - 64.6%
 
-k01 to k18 ran at 4 to 8 threads to global route, k19, k22, k23 and k24 to
+k01 to k18, k20, k21 and k25 ran at 3 to 8 threads to global route, k19, k22, k23 and k24 to
 GDS. k22 (5 threads) and k24 (7 threads) gave the same figures at every
 stage.
 
@@ -367,8 +375,8 @@ The 78% criterion
 
 The plan asked the new arrangement to read at most about 78% at its hottest
 gcell at 66.96 um before the strip was cut. No arrangement did: the best
-read 94% (k11), and release 1.2's reads 97% at 52.11 um as it does at 66.96 um
-(k25). The router's tightest area is a window of 2.3 um, and at these figures
+read 94% (k11), and release 1.2's reads 99% at 66.96 um (k25) and 97% at
+52.11 um (k24). The router's tightest area is a window of 2.3 um, and at these figures
 it is set by the pin access of the crossbar's gates and the hold cells at the
 centre, not by the crossing, which is what the strip's height sets. k24 was
 routed at 52.11 um nonetheless, with no violation, so the strip was cut on

@@ -111,3 +111,4 @@ k21,cluster,global route,-23.7,,,20,,,49674
 k22,cluster,route,63.5,0,6.1,,0,,45136
 k23,cluster,route,31.4,0,6.1,,0,,45403
 k24,cluster,route,63.5,0,6.1,,0,,45136
+k25,cluster,global route,33.2,,,1,,,44371
