@@ -502,8 +502,11 @@ netlists* and *Own checks on their bad inputs*.
        top's registers alone. A driver whose net has no load is listed and
        not counted as unannotated. Setup is judged apart at flip-flops,
        macros and ports, from latches, and at latches with their borrow.
-     - a 40 ps clock across two partitions, and a latch whose output path
-       misses
+       Hold must reach a floor (``FLAT_HOLD_MIN_PS``), 0 for releases 1.0
+       and 1.1 and +5 ps for release 1.2 (``make checks-compact``).
+     - a 40 ps clock across two partitions, a latch whose output path
+       misses, and release 1.1's outputs against the +5 ps floor
+       (``check-bad-flat-hold``, which needs release 1.1's sign-off runs)
    * - scan paths
      - Proves, in every mode at 1 GHz under its constraints, that scan data
        from ``scan_in`` reaches only scan inputs whose enable is held at 0
