@@ -514,7 +514,7 @@ release 1.1's partition. The flow is release 1.0's with the compact settings
 (``flow/compact.mk``, ``flow/rsi_cluster_compact/config.mk``), and only the
 strip's height and arrangement, the hold margin and the placement of the
 links' clock gates differ. The runs that chose them are recorded in
-*k01 to k25: the top on a shorter outline*.
+*k01 to k26: the top on a shorter outline*.
 
 .. list-table::
    :header-rows: 1
@@ -571,8 +571,9 @@ The chains are stitched again in the new placement's order, as in release
 placed layout).
 
 The top's hold repair aims at +5 ps at FF after the tree
-(``HOLD_SLACK_MARGIN = 5``) and at +6 ps on the extracted routes
-(``tools/compact_detail_route.tcl``), so that the top and the flat timing
+(``HOLD_SLACK_MARGIN = 5``) and at +10 ps on the extracted routes
+(``tools/compact_detail_route.tcl``), where sign-off's extraction read two
+ports into the partitions 3.5 ps worse than the flow's (run k24), so that the top and the flat timing
 keep +5 ps of hold as a production margin, since crosstalk is not analysed.
 An earlier branch to the links' clock gates was tried first (run k23) and is
 off: it cost 32 ps of setup and saved no hold cell at the strip's centre,
@@ -582,7 +583,7 @@ budgets count from. ``make compact-checks`` holds the placed top to release
 (``scripts/compact_outline.tcl``: die width, area of at most 226,900 um2, a
 strip of at most 52.11 um and the north pins' order).
 
-.. list-table:: Release 1.2's top at the flow's stages (run k24)
+.. list-table:: Release 1.2's top at the flow's stages (run k26)
    :header-rows: 1
 
    * - Figure
@@ -592,8 +593,8 @@ strip of at most 52.11 um and the north pins' order).
    * - global route: setup at SS
      - +22.4 ps
    * - routed, the flow's extraction: setup at SS, hold at FF
-     - +63.5 ps, +6.1 ps
+     - +50.8 ps, +10.1 ps
    * - the top's cells, taps and fill left out
-     - 45,136 (release 1.0: 45,213)
+     - 45,053 (release 1.0: 45,213)
    * - hold cells, at the strip's centre
-     - 6,184, 4,547 (release 1.0: 5,842, 3,769)
+     - 6,329, 4,690 (release 1.0: 5,842, 3,769)

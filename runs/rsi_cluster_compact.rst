@@ -1,4 +1,4 @@
-k01 to k25: the top on a shorter outline
+k01 to k26: the top on a shorter outline
 ========================================
 
 Release 1.2 lays release 1.0's top netlist out again with the north strip cut
@@ -231,6 +231,14 @@ Figures of each run at global route (stage ``5_1_grt``):
      - +22.4
      - 6,166 (4,529)
      - 79.4%
+   * - k26
+     - as k24, hold repaired to 10 ps on the routes: release 1.2
+     - 52.11
+     - 97%
+     - 82
+     - +22.4
+     - 6,329 (4,690) routed
+     - 79.4%
    * - k25
      - as k24
      - 66.96
@@ -345,13 +353,29 @@ centre (7,633). k22 stands each link's two entry clock gates in a fence
    [INFO RCX-0911] Round 3 kept: setup slack 63.523, total 0.000, hold slack 6.054, pins at or over limits 0.
 
 k24 is k22 at the pinned thread count (7, ``COMPACT_THREADS``) with the
-settings as the committed defaults, and is the layout of release 1.2: 45,136
-top cells (c25: 45,213), 6,184 hold cells, 4,547 of them at the strip's
-centre (c25: 5,842 and 3,769 on the routed DEF).
+settings as the committed defaults: 45,136 top cells (c25: 45,213), 6,184
+hold cells, 4,547 of them at the strip's centre (c25: 5,842 and 3,769 on the
+routed DEF). The sign-off command's timing of k24 (``--only
+slack,electrical,clocks,frozen``) passed every item but read hold at FF
++2.6 ps on ``srch_req_valid[6]`` into ``u_part6`` and +3.1 ps on
+``srch_req_valid[7]``, 3.5 ps under the flow's +6.1 ps, against the goal of
++5 ps; its setup read +52.8 ps at SS. The repair on the extracted routes
+therefore aims at 10 ps instead of 6 (``tools/compact_detail_route.tcl``), and
+k26, the layout of release 1.2, is k24 with that change: the same layout up
+to global route, then
+
+.. code-block:: text
+
+   [INFO RCX-0911] Round 2 kept: setup slack 46.373, total 0.000, hold slack 10.082, pins at or over limits 0.
+   [INFO RCX-0911] Round 3 kept: setup slack 50.821, total 0.000, hold slack 10.082, pins at or over limits 0.
+
+with no routing violation, 45,053 top cells, 6,329 hold cells and 4,690 of
+them at the strip's centre; the cluster holds 8 x 19,542 + 45,053 =
+201,389 placed cells and 64 SRAM macros (``scripts/cell_report.py``).
 
 .. image:: images/rsi_cluster_k24.png
 
-*k24 at 52.11 um.*
+*k24 at 52.11 um (k26 is the same up to global route).*
 
 The link branch (k20, k23)
 --------------------------
@@ -385,5 +409,5 @@ the evidence of the routed layout rather than of the criterion.
 Not run
 -------
 
-Detailed routing of the arrangements other than k19 and k22 to k24; k24 on
+Detailed routing of the arrangements other than k19, k22 to k24 and k26; k24 on
 any outline other than 52.11 um but k25's global route.

@@ -18,6 +18,12 @@ rsi_cluster,setup_slack_ns,0.041174
 rsi_cluster,synth_cells,23300
 rsi_cluster,timed_endpoints,92101
 rsi_cluster,wire_length_um,1.00015e+06
+rsi_cluster_compact,bench_lost_cycles_per_step,56
+rsi_cluster_compact,bench_peak_end_ns,4376
+rsi_cluster_compact,bench_peak_start_ns,648.5
+rsi_cluster_compact,bench_read_latency_cycles,6
+rsi_cluster_compact,bench_write_latency_cycles,6
+rsi_cluster_compact,synth_cells,23300
 rsi_cluster_eco1,bench_lost_cycles_per_step,56
 rsi_cluster_eco1,bench_peak_end_ns,4376
 rsi_cluster_eco1,bench_peak_start_ns,648.5
