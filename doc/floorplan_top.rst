@@ -565,6 +565,14 @@ and ``scripts/cluster_bumps.tcl`` writes the 112 bumps, 28 by 4 from
 (8.046, 8.025) um, as the sign-off configuration's power sources
 (``scripts/config_sources.py`` keeps the configuration equal to them).
 
+The top's own drop estimate behind the tree (``scripts/cluster_ir.tcl``, as
+``make compact-ir`` runs it, on run k26's tree stage) reads 1.09% on VDD and
+0.78% on VSS at the top's cells and 0.67% and 0.64% at the partitions' pins,
+against the top's 1.8% share. The sign-off command's ``ir`` item on the routed
+k26 (``--only`` run, *k01 to k26*) reads 1.34% on VDD and 0.86% on VSS (release
+1.0: 0.90% and 0.88%), so with the partition's 0.41% the shared drop is
+1.75% of the 2.4% allowed.
+
 The chains are stitched again in the new placement's order, as in release
 1.0: 32 top segments of 198 or 199 flops, each ahead of a partition chain of
 1,049, so the chains hold 1,247 or 1,248 flops (floorplan check on the

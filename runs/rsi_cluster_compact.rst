@@ -377,6 +377,26 @@ them at the strip's centre; the cluster holds 8 x 19,542 + 45,053 =
 
 *k24 at 52.11 um (k26 is the same up to global route).*
 
+Drop and the sign-off command's items on k26
+--------------------------------------------
+
+The top's drop estimate behind the tree (``scripts/cluster_ir.tcl`` on k26's
+``4_cts.odb``, every top register toggling at 0.2 and each partition at
+55 mW):
+
+.. code-block:: text
+
+   ir VDD partition pins 0.67% top cells 1.09%
+   ir VSS partition pins 0.64% top cells 0.78%
+
+``signoff run signoff/rsi_cluster_compact.toml -j 10 --only
+placement,routing,power,slack,exceptions,constrained,ir,goals --record`` on
+k26 in the working checkout (the same DEF as the release run's, byte for
+byte) passed placement, routing, power, slack (105 items; setup +41.7 ps at
+SS, hold +8.7 ps at FF in the functional mode) and ir (VDD 1.34%, VSS 0.86%
+at SS on the peak load, against 1.8%), and wrote the rows of
+``runs/signoff.csv`` that the release run's ``record`` item compares.
+
 The link branch (k20, k23)
 --------------------------
 

@@ -23,7 +23,20 @@ rsi_cluster_compact,bench_peak_end_ns,4376
 rsi_cluster_compact,bench_peak_start_ns,648.5
 rsi_cluster_compact,bench_read_latency_cycles,6
 rsi_cluster_compact,bench_write_latency_cycles,6
+rsi_cluster_compact,cell_area_um2,5972.11
+rsi_cluster_compact,core_area_um2,225008
+rsi_cluster_compact,die_area_um2,226840
+rsi_cluster_compact,excepted_endpoints,2390
+rsi_cluster_compact,exceptions,28
+rsi_cluster_compact,hold_slack_ns,0.008683
+rsi_cluster_compact,max_delays_ns,73
+rsi_cluster_compact,multicycles,19
+rsi_cluster_compact,period_ns,1
+rsi_cluster_compact,power_mw,466.342
+rsi_cluster_compact,setup_slack_ns,0.041697
 rsi_cluster_compact,synth_cells,23300
+rsi_cluster_compact,timed_endpoints,92096
+rsi_cluster_compact,wire_length_um,1.02152e+06
 rsi_cluster_eco1,bench_lost_cycles_per_step,56
 rsi_cluster_eco1,bench_peak_end_ns,4376
 rsi_cluster_eco1,bench_peak_start_ns,648.5
