@@ -81,6 +81,11 @@ Figures of the run (``build/signoff/*/report.json``):
      - 93.3% (28 of 30, 2 proved equivalent), 100%
      - 93.3% (28 of 30), 90% (18 of 20, 1 proved equivalent)
 
+``make compact-layout`` in the working checkout at ``d434e04`` (whose scripts
+equal ``820f508``'s) built the same layouts: ``cmp`` finds r17's, e1's, c25's
+and the compact top's final DEFs and the compact top's chain list equal byte
+for byte to the clone's.
+
 The top's figures equal the rows of ``runs/signoff.csv`` that the working
 checkout's runs on k26 wrote, which the ``record`` check compared.
 
