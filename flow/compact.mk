@@ -18,7 +18,7 @@ COMPACT_FLOW = $(MAKE) --no-print-directory -f $(REPO_ROOT)/flow/cluster.mk CLUS
   CLUSTER_LAYOUT_HOOKS="$(COMPACT_LAYOUT_HOOKS)" CLUSTER_ROUTE_HOOKS="$(COMPACT_ROUTE_HOOKS)" \
   -o $(COMPACT_BUILD)/synth.v
 
-.PHONY: compact-floorplan compact-place compact-cts compact-grt compact-route compact-final compact-export \
+.PHONY: compact-floorplan compact-place compact-cts compact-grt compact-route compact-routed compact-final compact-export \
   compact-route-check compact-checks compact-ir compact-early compact-image compact-routed-image compact-signoff \
   compact-layout
 
@@ -41,9 +41,55 @@ $(COMPACT_BUILD)/hooks.cts: $(REPO_ROOT)/scripts/compact_post_cts.tcl | $(COMPAC
 
 COMPACT_HOOKS = $(addprefix $(COMPACT_BUILD)/hooks.,floorplan place cts)
 
-compact-floorplan compact-place compact-cts compact-grt compact-route compact-final compact-export \
+compact-floorplan compact-place compact-cts compact-grt compact-route compact-routed compact-export \
     compact-route-check compact-ir compact-image: $(COMPACT_BUILD)/synth.v $(COMPACT_HOOKS)
-	$(COMPACT_FLOW) $(subst compact-,cluster-,$@)
+	$(COMPACT_FLOW) $(subst cluster-routed,cluster-final,$(subst compact-,cluster-,$@))
+
+# The hold ECO on the routed top: a delay cell ahead of each listed partition pin, where the flat timing
+# across the hierarchy at FF reads less hold than the top's own timing through the partition's fast view.
+# Pairs of load pin and cell. u_part7/srch_req_valid: +3.2 ps flat against +8.7 ps at the top on k26
+# (runs/rsi_release_1_2.rst), the only end under the +5 ps floor.
+COMPACT_HOLD_CELLS ?= u_part7/srch_req_valid HB1xp67_ASAP7_75t_R
+COMPACT_ECO_BUILD = $(COMPACT_BUILD)/eco
+COMPACT_ECO_STAGES = $(COMPACT_ECO_BUILD)/stages
+COMPACT_ECO_RESULTS = $(COMPACT_ECO_BUILD)/flow/results/asap7/rsi_cluster/base
+COMPACT_FILL_CELLS = $(foreach vt,R L,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+COMPACT_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(COMPACT_CONFIG) WORK_HOME=$(COMPACT_ECO_BUILD)/flow \
+  REPO_ROOT=$(REPO_ROOT) CLUSTER_BUILD=$(COMPACT_BUILD) CLUSTER_SDC=$(CLUSTER_SDC) \
+  CLUSTER_PARTITION_GDS=$(ECO1_PARTITION_BUILD)/final.gds \
+  CLUSTER_PARTITION_LEF=$(ECO1_PARTITION_VIEWS)/rsi_partition.lef \
+  CLUSTER_PARTITION_LIB=$(ECO1_PARTITION_VIEWS)/rsi_partition_slow.lib \
+  CLUSTER_PARTITION_FAST_LIB=$(ECO1_PARTITION_VIEWS)/rsi_partition_fast.lib \
+  NUM_CORES=$(COMPACT_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(CLUSTER_DONT_USE)"
+
+# the list is part of the stage's input: a change of it redoes the ECO
+$(COMPACT_ECO_BUILD)/hold_cells.txt: FORCE
+	mkdir -p $(@D)
+	echo "$(COMPACT_HOLD_CELLS)" | cmp -s - $@ || echo "$(COMPACT_HOLD_CELLS)" > $@
+
+$(COMPACT_ECO_RESULTS)/6_final.def: $(COMPACT_RESULTS)/6_final.odb $(COMPACT_ECO_BUILD)/hold_cells.txt \
+    $(REPO_ROOT)/scripts/compact_eco.tcl
+	rm -rf $(COMPACT_ECO_STAGES) $(COMPACT_ECO_BUILD)/flow && mkdir -p $(COMPACT_ECO_STAGES) $(COMPACT_ECO_RESULTS) \
+	  $(COMPACT_ECO_BUILD)/flow/logs/asap7/rsi_cluster/base
+	cd $(COMPACT_ECO_STAGES) && ECO_THREADS=$(COMPACT_THREADS) ECO_STAGES=$(COMPACT_ECO_STAGES) \
+	  ECO_START_DB=$(COMPACT_RESULTS)/6_final.odb ECO_HOLD_CELLS="$(COMPACT_HOLD_CELLS)" \
+	  ECO_PARTITION_LIB=$(ECO1_PARTITION_VIEWS)/rsi_partition_fast.lib \
+	  ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_FILL_CELLS="$(COMPACT_FILL_CELLS)" \
+	  $(call layout_script,$(REPO_ROOT)/scripts/compact_eco.tcl,$(COMPACT_ECO_STAGES)/eco.log)
+	cp $(COMPACT_RESULTS)/6_final.sdc $(COMPACT_ECO_RESULTS)/
+	cp $(COMPACT_ECO_STAGES)/3_route.odb $(COMPACT_ECO_RESULTS)/6_final.odb
+	cp $(COMPACT_ECO_STAGES)/3_route.v $(COMPACT_ECO_RESULTS)/6_final.v
+	cp $(COMPACT_ECO_STAGES)/3_route.def $@
+
+$(COMPACT_ECO_RESULTS)/6_final.gds: $(COMPACT_ECO_RESULTS)/6_final.def $(ECO1_PARTITION_BUILD)/final.gds
+	$(COMPACT_ECO_FLOW) do-gds
+
+# the routed top after its hold ECO, at the paths that sign-off reads
+compact-final: compact-routed
+	$(MAKE) --no-print-directory -C $(REPO_ROOT) $(COMPACT_ECO_RESULTS)/6_final.gds
+	cp $(COMPACT_ECO_RESULTS)/6_final.def $(COMPACT_BUILD)/final.def
+	cp $(COMPACT_ECO_RESULTS)/6_final.gds $(COMPACT_BUILD)/final.gds
 
 # the floorplan check: release 1.0's checks of the placed top, and the compact outline
 compact-checks: $(COMPACT_BUILD)/synth.v $(COMPACT_HOOKS)
@@ -86,4 +132,4 @@ checks-compact:
 # hand-off views of release 1.2
 views-compact: compact-final
 	$(MAKE) --no-print-directory views VIEWS_BUILD=$(REPO_ROOT)/build/views_compact \
-	  VIEWS_PARTITION_RESULTS=$(ECO1_PARTITION_RESULTS) VIEWS_CLUSTER_RESULTS=$(COMPACT_RESULTS)
+	  VIEWS_PARTITION_RESULTS=$(ECO1_PARTITION_RESULTS) VIEWS_CLUSTER_RESULTS=$(COMPACT_ECO_RESULTS)
