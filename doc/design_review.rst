@@ -248,7 +248,7 @@ the step within it that builds the failing case.
      - high
      - The arrangement is laid out again and judged at global route on both
        outlines before the strip is cut.
-     - Runs k01 to k26 (*k01 to k26: the top on a shorter outline*), with
+     - Runs k01 to k27 (*k01 to k27: the top on a shorter outline*), with
        their congestion maps. Scaled release 1.0 fences overflowed at
        52.11 um (k14); release 1.2's arrangement routed there with no
        violation (k24, k26). No arrangement met the 78% figure at 66.96 um; the

@@ -514,7 +514,7 @@ release 1.1's partition. The flow is release 1.0's with the compact settings
 (``flow/compact.mk``, ``flow/rsi_cluster_compact/config.mk``), and only the
 strip's height and arrangement, the hold margin and the placement of the
 links' clock gates differ. The runs that chose them are recorded in
-*k01 to k26: the top on a shorter outline*.
+*k01 to k27: the top on a shorter outline*.
 
 .. list-table::
    :header-rows: 1
@@ -569,7 +569,7 @@ The top's own drop estimate behind the tree (``scripts/cluster_ir.tcl``, as
 ``make compact-ir`` runs it, on run k26's tree stage) reads 1.09% on VDD and
 0.78% on VSS at the top's cells and 0.67% and 0.64% at the partitions' pins,
 against the top's 1.8% share. The sign-off command's ``ir`` item on the routed
-k26 (``--only`` run, *k01 to k26*) reads 1.34% on VDD and 0.86% on VSS (release
+k26 (``--only`` run, *k01 to k27*) reads 1.34% on VDD and 0.86% on VSS (release
 1.0: 0.90% and 0.88%), so with the partition's 0.41% the shared drop is
 1.75% of the 2.4% allowed.
 
@@ -591,7 +591,7 @@ budgets count from. ``make compact-checks`` holds the placed top to release
 (``scripts/compact_outline.tcl``: die width, area of at most 226,900 um2, a
 strip of at most 52.11 um and the north pins' order).
 
-.. list-table:: Release 1.2's top at the flow's stages (run k26)
+.. list-table:: Release 1.2's top at the flow's stages (run k26, and its hold ECO k27)
    :header-rows: 1
 
    * - Figure
@@ -606,3 +606,6 @@ strip of at most 52.11 um and the north pins' order).
      - 45,053 (release 1.0: 45,213)
    * - hold cells, at the strip's centre
      - 6,329, 4,690 (release 1.0: 5,842, 3,769)
+   * - hold ECO on the routes (k27, ``scripts/compact_eco.tcl``)
+     - one delay cell ahead of ``u_part7/srch_req_valid``, 2 nets routed
+       again: flat hold at FF +3.2 to +6.3 ps, the top's cells 45,054

@@ -40,8 +40,9 @@ now from (8.046, 8.025) um, VDD at the south-west corner, and the M8 and M9
 mesh is redrawn for the new die. The top's own drop budget and the shared
 budget are unchanged (section *Power*).
 
-``make views-compact`` on the compact top k26 (working checkout at
-``d434e04``, 3 threads) took 66 seconds. Its chain lists hold 4 chains of
+``make views-compact`` on the compact top k27 (k26 with its hold ECO,
+working checkout at ``fef26e0``, 4 threads) took 90 seconds, and gave the
+same chain and clock figures as on k26. Its chain lists hold 4 chains of
 1,049 flops in the partition and 32 chains of 1,247 to 1,248 at the top, as
 in release 1.1. At SS the top's 6,121 ``clk`` registers see the clock 721.5
 to 770.9 ps after the port (mean 748.3 ps), and the partitions' ``clk`` pins

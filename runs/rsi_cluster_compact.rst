@@ -1,4 +1,4 @@
-k01 to k26: the top on a shorter outline
+k01 to k27: the top on a shorter outline
 ========================================
 
 Release 1.2 lays release 1.0's top netlist out again with the north strip cut
@@ -232,13 +232,21 @@ Figures of each run at global route (stage ``5_1_grt``):
      - 6,166 (4,529)
      - 79.4%
    * - k26
-     - as k24, hold repaired to 10 ps on the routes: release 1.2
+     - as k24, hold repaired to 10 ps on the routes
      - 52.11
      - 97%
      - 82
      - +22.4
      - 6,329 (4,690) routed
      - 79.4%
+   * - k27
+     - k26 with one delay cell added by ECO on its routes: release 1.2
+     - 52.11
+     -
+     -
+     - (route +41.7 at sign-off)
+     - 6,330 (4,690) routed
+     -
    * - k25
      - as k24
      - 66.96
@@ -361,7 +369,7 @@ slack,electrical,clocks,frozen``) passed every item but read hold at FF
 ``srch_req_valid[7]``, 3.5 ps under the flow's +6.1 ps, against the goal of
 +5 ps; its setup read +52.8 ps at SS. The repair on the extracted routes
 therefore aims at 10 ps instead of 6 (``tools/compact_detail_route.tcl``), and
-k26, the layout of release 1.2, is k24 with that change: the same layout up
+k26, the routed layout under release 1.2's hold ECO (k27, below), is k24 with that change: the same layout up
 to global route, then
 
 .. code-block:: text
@@ -396,6 +404,52 @@ byte) passed placement, routing, power, slack (105 items; setup +41.7 ps at
 SS, hold +8.7 ps at FF in the functional mode) and ir (VDD 1.34%, VSS 0.86%
 at SS on the peak load, against 1.8%), and wrote the rows of
 ``runs/signoff.csv`` that the release run's ``record`` item compares.
+
+k27: the hold ECO on k26's routes
+---------------------------------
+
+Release 1.2 asks for +5 ps of hold at FF in the flat timing across the
+hierarchy. On k26 the own flat check read +3.2 ps at FF in every mode
+(record *Release 1.2: make signoff from a clean checkout*), on one path: the
+input ``srch_req_valid[7]`` through the top's input buffer and one hold cell
+(``hold22353``) into ``u_part7``, whose ``u_read_port.request_valid``
+register is clocked 55.7 ps after the register at the mean arrival that sets
+the input's budget. The top's own timing reads that path through the
+partition's fast view, which times the partition's input against the
+partition's own insertion, and read +8.7 ps; the next ends of the flat timing
+read +6.3 and +6.7 ps. The path's setup had 62 ps to spare at SS, so one
+more delay cell on that input costs nothing elsewhere.
+
+``scripts/compact_eco.tcl`` is that ECO as a scripted stage on k26's routed
+database (``make compact-final``, ``flow/compact.mk``): for each pair of load
+pin and cell in ``COMPACT_HOLD_CELLS`` (``u_part7/srch_req_valid
+HB1xp67_ASAP7_75t_R``) it inserts the cell ahead of the pin, legalizes it
+with every other cell locked, destroys the wires of the two touched nets and
+routes them again incrementally, then places the fillers and writes the DEF
+that the flow merges with the partitions' GDS. In the working checkout at
+``b4753f0`` it took seconds: one cell added (``eco_hold_027462`` at
+(1267.866, 7.290) um, where a ``DECAPx4`` filler stood), 2 nets touched,
+0 violations after detailed routing. The DEF differs from k26's in that cell,
+its two nets and one filler.
+
+The sign-off command's parasitics and slack on k27 (``--only
+parasitics,slack``) and the own flat check on them (``make -f
+signoff/checks.mk check-flat-timing FLAT_HOLD_MIN_PS=5``) read:
+
+.. code-block:: text
+
+   CHECK flat_func_FF PASS setup +260.1 ps at flops, macros and ports, ... hold +6.3 ps (floor +5.0 ps)
+   CHECK flat_func_SS PASS setup +50.6 ps at flops, macros and ports, ... hold +5.6 ps (floor +5.0 ps)
+
+and the same in the other four modes. The ``srch_req_valid[7]`` path now
+holds +14.4 ps at FF (from +3.2) and keeps +62.5 ps of setup at SS; the
+worst end at FF is the link input ``row_valid[6]`` at +6.3 ps. The whole run
+``make compact-signoff SIGNOFF_FLAGS=--record COMPACT_SIGNOFF_JOBS=12`` on
+k27 then ended ``SIGNOFF PASS rsi_cluster_compact: 30 passed`` (record not
+applicable in a run that writes it) in 60 minutes, with the figures of k26:
+setup +41.7 ps at SS, hold +8.7 ps at FF, drop 1.34% VDD and 0.86% VSS,
+466.34 mW, port skew 17.3 ps, 0 DRC on 466 of 2,329 windows, 45,054 cells,
+cell area 5,972.17 um2 (``runs/signoff.csv``).
 
 The link branch (k20, k23)
 --------------------------

@@ -23,7 +23,7 @@ rsi_cluster_compact,bench_peak_end_ns,4376
 rsi_cluster_compact,bench_peak_start_ns,648.5
 rsi_cluster_compact,bench_read_latency_cycles,6
 rsi_cluster_compact,bench_write_latency_cycles,6
-rsi_cluster_compact,cell_area_um2,5972.11
+rsi_cluster_compact,cell_area_um2,5972.17
 rsi_cluster_compact,core_area_um2,225008
 rsi_cluster_compact,die_area_um2,226840
 rsi_cluster_compact,excepted_endpoints,2390

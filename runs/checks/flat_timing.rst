@@ -218,3 +218,23 @@ inputs. Not run: the floor at FF in the
 modes other than ``func`` (at floor 0 they hold the same +1.9 ps), and the
 check on release 1.0's outputs, whose lines at floor 0 have the format shown
 here for release 1.1.
+
+Release 1.2 against its floor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the compact top k26 (``make checks-compact`` in the release run on
+``820f508``) the check failed in every mode at FF, hold +3.2 ps against the
++5.0 ps floor, on the input ``srch_req_valid[7]`` into ``u_part7`` (record
+*Release 1.2: make signoff from a clean checkout*). The hold ECO on k26's
+routes (k27, record *k01 to k27*) puts one delay cell on that input. ``make
+checks-compact`` on the working checkout's sign-off outputs of k27 (commit
+``b4753f0``'s scripts, whole ``--record`` run of the top and of the
+partition e1) then passed 64 of 64:
+
+.. code-block:: text
+
+   CHECK flat_func_SS PASS setup +50.6 ps at flops, macros and ports, +102.0 ps from latches, +0.0 ps at latches borrowing up to 189.0 of 476.5 ps (57 latches), hold +5.6 ps (floor +5.0 ps), 0 drivers without parasitics
+   CHECK flat_func_FF PASS setup +260.1 ps at flops, macros and ports, +316.8 ps from latches, +84.4 ps at latches borrowing up to 0.0 of 489.1 ps (57 latches), hold +6.3 ps (floor +5.0 ps), 0 drivers without parasitics
+
+The other four modes read the same hold. The worst end at FF is now the
+link input ``row_valid[6]`` (+6.3 ps); the ECO's path holds +14.4 ps.
