@@ -7,32 +7,38 @@ Each release is named by a commit. ``make signoff`` builds and judges the
 newest release, 1.2, from a clean checkout, and ``make signoff-1.1`` and
 ``make signoff-release`` the earlier ones.
 
-Release 1.2 (not declared)
---------------------------
+Release 1.2
+-----------
 
 Release 1.2 keeps release 1.1's partition e1 and the top's synthesized
 netlist, ports, pin order, budgets and clocks, and lays the top out again on
 a north strip of 52.11 um instead of 66.96 um: 1,366.092 x 166.050 um, 226,840
 um2 against 247,126 um2 (*Top floorplan*, Compact top; *Integration notes*,
-Release 1.2). The arrangements that were tried, their congestion and the
-routed layout k26 are in the record *Compact top*.
+Release 1.2). The arrangements that were tried, their congestion, the routed
+layout k26 and its hold ECO k27 are in the record *k01 to k27*.
 
 ``make signoff`` now builds release 1.2, and ``make signoff-1.1`` release 1.1.
-One ``make signoff SIGNOFF_FLAGS=--release PARTITION_SIGNOFF_JOBS=12
+A first ``make signoff SIGNOFF_FLAGS=--release PARTITION_SIGNOFF_JOBS=12
 CLUSTER_SIGNOFF_JOBS=12`` on a clean checkout of ``820f508`` (75 minutes)
-ended in ``SIGNOFF PASS rsi_partition_eco1`` (30 checks) and ``SIGNOFF PASS
-rsi_cluster_compact`` (31 checks): top setup +41.7 ps at SS, hold +8.7 ps at
-FF, 1.34% drop, 466.34 mW, die-area and hold goals met. It was the first whole
-sign-off of the ``errors`` run as changed after release 1.1: partition
-mutants 93.3% and control 100%, top 93.3% and 90%, gate-level runs passing at
-both levels. The own checks passed 59 of 64; flat timing holds +3.2 ps at FF
+ended in ``SIGNOFF PASS`` at both levels, and it was the first whole sign-off
+of the ``errors`` run as changed after release 1.1 (partition mutants 93.3%
+and control 100%, top 93.3% and 90%, gate-level runs passing at both
+levels). Its own checks passed 59 of 64: flat timing held +3.2 ps at FF
 against the +5 ps floor on the input ``srch_req_valid[7]`` into ``u_part7``,
-so release 1.2 is not declared (record *Release 1.2: make signoff from a
-clean checkout*).
+so release 1.2 was not declared on that commit.
+
+A scripted ECO on the routed top (``scripts/compact_eco.tcl``, stage
+``compact-final``) then put one delay cell on that input: flat hold at FF
++6.3 ps, the top's own figures unchanged. Release 1.2 is declared on commit
+``3f253d4``: the same command on a clean checkout of it ended in ``SIGNOFF
+PASS rsi_partition_eco1`` (30 checks) and ``SIGNOFF PASS
+rsi_cluster_compact`` (31 checks), and ``make checks-compact`` passed 64 of
+64 (85 minutes, record *Release 1.2: make signoff from a clean checkout*). The
+README gives that run's table.
 
 .. image:: images/rsi_cluster_compact.png
    :width: 560
-   :alt: routed compact top k26
+   :alt: routed compact top k27
 
 Release 1.1
 -----------

@@ -115,3 +115,4 @@ k25,cluster,global route,33.2,,,1,,,44371
 k26,cluster,route,50.8,0,10.1,,0,,45053
 k26,cluster,release run,41.7,0,8.7,,0,5972,45053
 k27,cluster,hold ECO on k26,41.7,0,8.7,,0,5972,45054
+k27,cluster,release run,41.7,0,8.7,,0,5972,45054
