@@ -36,7 +36,7 @@ CHECK_PATHS = CHECKS_BUILD SIGNOFF_BUILD PARTITION_SIGNOFF TOP_SIGNOFF PARTITION
 $(foreach name,$(CHECK_PATHS),$(eval override $(name) := $(abspath $($(name)))))
 
 CHECKS = reset-x reset-x-netlist scan-partition scan-cluster scan-paths flat-timing targets bist
-BAD_CASES = bad-reset-x bad-scan bad-scan-paths bad-flat-timing bad-flat-timing-latch bad-targets bad-bist
+BAD_CASES = bad-reset-x bad-scan bad-scan-paths bad-scan-entry bad-flat-timing bad-flat-timing-latch bad-targets bad-bist
 
 .PHONY: checks checks-bad $(addprefix check-,$(CHECKS) bist-synth) $(addprefix check-,$(BAD_CASES)) check-bad-flat-hold \
   prove-prefetch-mutant prove-prefetch-mutant-bad
@@ -168,6 +168,7 @@ check-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(foreach vt,RVT LVT SLVT,\
 	$(RUN_CHECK) --results $(CHECKS_RESULTS)/flat-timing.txt --log $(CHECKS_BUILD)/flat-timing/timing.log \
 	  --folder $(CHECKS_ROOT) --own-verdicts \
 	  --expect $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat_$(mode)_$(corner))) \
+	    $(if $(filter shift,$(FLAT_MODES)),$(foreach corner,$(FLAT_CORNERS),flat_scan_entries_$(corner))) \
 	  --command '$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,$(mode),$(corner),\
 	    $(FLAT_TOP_NETLIST),$(FLAT_PARTITION_NETLIST),$(TOP_PARASITICS)/$(corner).spef,\
 	    $(PARTITION_PARASITICS)/$(corner).spef,$(FLAT_PARTITIONS),$(CONSTRAINTS_DIR)/rsi_cluster/$(mode).sdc)))'
@@ -231,6 +232,14 @@ check-bad-scan-paths: $(foreach vt,RVT LVT SLVT,$(LIBERTY_COPIES)/asap7sc7p5t_SE
 	  --results $(CHECKS_RESULTS)/bad-scan-paths.txt --log $(CHECKS_BUILD)/bad-scan-paths/timing.log \
 	  --folder $(CHECKS_ROOT) --own-verdicts --expect scan_paths_bad \
 	  --command '$(call scan_paths_session,scan_paths_bad,scan_paths_bad,$(CHECKS_CASES)/scan_paths/scan_paths_bad.v,\
+	    $(CHECKS_CASES)/scan_paths/scan_paths_bad.sdc)'
+
+check-bad-scan-entry: $(foreach vt,RVT LVT SLVT,$(LIBERTY_COPIES)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+	rm -rf $(CHECKS_BUILD)/bad-scan-entry $(CHECKS_RESULTS)/bad-scan-entry.txt
+	$(RUN_CHECK) --bad "a partition entry latch that also feeds a data input (tests/cases/scan_paths/scan_entry_bad.v)" \
+	  --results $(CHECKS_RESULTS)/bad-scan-entry.txt --log $(CHECKS_BUILD)/bad-scan-entry/timing.log \
+	  --folder $(CHECKS_ROOT) --own-verdicts --expect scan_paths_bad \
+	  --command '$(call scan_paths_session,scan_paths_bad,scan_entry_bad,$(CHECKS_CASES)/scan_paths/scan_entry_bad.v,\
 	    $(CHECKS_CASES)/scan_paths/scan_paths_bad.sdc)'
 
 # targets that the sign-off command does not measure

@@ -5,3 +5,4 @@ set_case_analysis 0 [get_ports scan_en]
 
 set core_period 1000
 source [file join [file dirname [info script]] common.sdc]
+source [file join [file dirname [info script]] scan_entries.sdc]

@@ -1,7 +1,13 @@
 # core, ring and TAP clocks
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
-create_clock -name tck -period 40000 [get_ports tck]
+# The BIST done synchronizer's two tck registers are scanned, so in shift the tester pulses tck with the shift clock.
+if {$core_period == 10000} {
+  set tap_period $core_period
+} else {
+  set tap_period 40000
+}
+create_clock -name tck -period $tap_period [get_ports tck]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -51,9 +57,9 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # west: TAP, tdo launched on the falling edge
-set_input_delay {*}$tap -max 16000 [get_ports {tms tdi}]
+set_input_delay {*}$tap -max [expr {0.4 * $tap_period}] [get_ports {tms tdi}]
 set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
-set_output_delay {*}$tap -max 16000 [get_ports tdo]
+set_output_delay {*}$tap -max [expr {0.4 * $tap_period}] [get_ports tdo]
 set_output_delay {*}$tap -min 0 [get_ports tdo]
 
 # west: scan chains, shifted at 100 MHz

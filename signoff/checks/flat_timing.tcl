@@ -202,3 +202,58 @@ if {![info exists unannotated]} {
   puts [format "CHECK %s %s %s, hold %s, %d drivers without parasitics" $check \
     [expr {$failed ? "FAIL" : "PASS"}] $figures $hold_figure $unannotated]
 }
+
+# In shift the tester pulses clk, ring_clk and tck together, so each partition's scan entry is timed for hold
+# against the register that feeds it, whatever its clock, with the crossing exceptions taken back. The entry
+# must be fed by a clk register, whose hop the sign-off timing then covers.
+if {$mode eq "shift"} {
+  set entry_check flat_scan_entries_$corner
+  set entries {}
+  foreach instance $::env(FLAT_PARTITIONS) {
+    for {set chain 0} {$chain < 4} {incr chain} {
+      lappend entries {*}[get_pins -quiet $instance/scan_lockup_${chain}_0/D]
+    }
+  }
+  set expected [expr {4 * [llength $::env(FLAT_PARTITIONS)]}]
+  if {[llength $entries] != $expected} {
+    puts "CHECK $entry_check FAIL cannot run: [llength $entries] of $expected partition scan entries found"
+    exit 1
+  }
+  foreach from [all_clocks] {
+    foreach to [all_clocks] {
+      if {$from ne $to} {
+        unset_path_exceptions -hold -from $from -to $to
+      }
+    }
+  }
+  set worst ""
+  set foreign {}
+  foreach end [find_timing_paths -path_delay min -to $entries -group_path_count $expected -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    sta::redirect_string_begin
+    sta::report_path_end $end
+    set report [sta::redirect_string_end]
+    if {![regexp {Startpoint: (\S+)[^\n]*\n?[^\n]*clocked by (\S+)\)} $report -> start launch]} {
+      puts $report
+      puts "CHECK $entry_check FAIL cannot run: no launching clock read from the path to [get_full_name [$end pin]]"
+      exit 1
+    }
+    if {$launch ne "clk"} {
+      lappend foreign "$start ($launch)"
+    }
+    if {$worst eq "" || [ps [$end slack]] < $worst} {
+      set worst [ps [$end slack]]
+      set worst_report $report
+    }
+  }
+  if {$worst eq ""} {
+    puts "CHECK $entry_check FAIL cannot run: no timed path to the partition scan entries"
+    exit 1
+  }
+  puts "Partition scan entry with the least hold"
+  puts $worst_report
+  set failed [expr {$worst < $hold_floor || [llength $foreign] > 0}]
+  puts [format "CHECK %s %s hold %s ps at %d partition scan entries, %d fed from another clock than clk%s" \
+    $entry_check [expr {$failed ? "FAIL" : "PASS"}] [figure $worst] $expected [llength $foreign] \
+    [expr {[llength $foreign] ? ": [join [lrange $foreign 0 4] {, }]" : ""}]]
+}

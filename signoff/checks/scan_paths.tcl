@@ -1,9 +1,11 @@
 # The proof behind the scan ports' multicycle paths (doc/timing.rst, Scan ports at speed).
 #
 # In the modes that run the core clock at 1 GHz, scan_en is held at 0 by case analysis, and the constraints give
-# paths from scan_in and to scan_out the ten cycles of a 100 MHz shift. That is true when:
-#   - every register that scan_in reaches takes it only through a scan input whose scan enable is 0 in the mode,
-#     lockup latches passed through, so that no register of the function captures scan data; and
+# paths from scan_in and to scan_out, and at the top paths into each partition's scan_in, the ten cycles of a
+# 100 MHz shift. That is true when:
+#   - every register that scan_in or a partition's scan_in reaches takes it only through a scan input whose scan
+#     enable is 0 in the mode, lockup latches passed through, so that no register of the function captures scan
+#     data; and
 #   - every scan_out bit is driven by one chain end through buffers and inverters alone, so that the port
 #     carries scan data only, which the tester strobes in shift mode alone (doc/interface.rst).
 # The script walks the final netlist under the mode's constraints and prints one CHECK line.
@@ -48,7 +50,9 @@ if {[llength $scan_inputs] == 0} {
   puts "CHECK $check FAIL cannot run: no scan_in port"
   exit 1
 }
-set frontier $scan_inputs
+# at the top, each partition's scan_in is walked too: its multicycle path at speed rests on the same rule
+set partition_entries [get_pins -quiet u_part*/scan_in*]
+set frontier [concat $scan_inputs $partition_entries]
 set seen [dict create]
 set scan_inputs_reached 0
 set latches 0
@@ -108,7 +112,7 @@ foreach port $scan_outputs {
   }
 }
 
-set summary "[llength $scan_inputs] scan inputs reach $scan_inputs_reached scan flops and $latches lockup latches, [llength $scan_outputs] scan outputs"
+set summary "[llength $scan_inputs] scan inputs and [llength $partition_entries] partition scan entries reach $scan_inputs_reached scan flops and $latches lockup latches, [llength $scan_outputs] scan outputs"
 if {$scan_inputs_reached == 0 || [llength $scan_outputs] == 0} {
   puts "CHECK $check FAIL no scan path found: $summary"
 } elseif {[llength $faults]} {
