@@ -7,12 +7,13 @@ include signoff/checks.mk
 include flow/views.mk
 include flow/eco1.mk
 include flow/compact.mk
+include flow/eco2.mk
 
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
 .PHONY: help sim model lock function-partition function-cluster function-release function-eco1 early-partition early-cluster \
-  early-eco1 early-compact ci signoff signoff-1.1 signoff-release images
+  early-eco1 early-compact function-eco2 early-eco2 ci signoff signoff-1.2 signoff-1.1 signoff-release images
 
 help:
 	@echo "make sim               testbench runs on the RTL"
@@ -21,14 +22,17 @@ help:
 	@echo "make function-release  function checks of release 1.0 at both levels (outside CI)"
 	@echo "make function-eco1     function checks of release 1.1 on the patched partition, in CI"
 	@echo "make early-eco1        constraints of release 1.1 on the patched partition's netlist, in CI"
-	@echo "make signoff           release 1.2: release 1.1's partition and the compact top from a clean checkout to GDS,"
-	@echo "                       the sign-off command on both and the own checks"
+	@echo "make function-eco2     the bench and coverage of release 1.3 on the patched top, in CI"
+	@echo "make early-eco2        constraints of release 1.3 on the patched top's synthesized netlist, in CI"
+	@echo "make signoff           release 1.3: release 1.1's partition, the compact top and its ECO from a clean checkout"
+	@echo "                       to GDS, the sign-off command on both levels and the own checks"
+	@echo "make signoff-1.2       release 1.2's layouts and configuration: release 1.1's partition and the compact top"
 	@echo "make signoff-1.1       release 1.1 as it was signed off: both levels to GDS, the ECO, the sign-off command and own checks"
 	@echo "make signoff-release   release 1.0 as it was signed off: both levels to GDS, the sign-off command and own checks"
 	@echo "                       (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the release bars;"
 	@echo "                       the command refuses both at once)"
 	@echo "make views             hand-off views of release 1.0's levels, in build/views (views-eco1: release 1.1,"
-	@echo "                       views-compact: release 1.2)"
+	@echo "                       views-compact: release 1.2, views-eco2: release 1.3)"
 
 # testbench
 sim:
@@ -53,6 +57,11 @@ function-release:
 	$(MAKE) --no-print-directory function-cluster
 	$(MAKE) --no-print-directory function-partition
 
+# release 1.3's top: the bench on the patched copy, without mutants, which the whole sign-off runs
+function-eco2: eco2-source
+	signoff run signoff/rsi_cluster_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage \
+	  --out $(CI_OUT)/function_eco2
+
 function-eco1: eco1-source
 	signoff run signoff/rsi_partition_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/function_eco1
@@ -69,6 +78,11 @@ early-compact: $(CLUSTER_BUILD)/synth.v
 	signoff run signoff/rsi_cluster_compact.toml -j $(SIGNOFF_JOBS) --early $(CLUSTER_BUILD)/synth.v \
 	  --out $(CI_OUT)/early_compact
 
+# release 1.3's configuration on the patched top's synthesized netlist, in CI
+early-eco2: eco2-synth
+	signoff run signoff/rsi_cluster_eco2.toml -j $(SIGNOFF_JOBS) --early $(ECO2_CLUSTER_BUILD)/synth.v \
+	  --out $(CI_OUT)/early_eco2
+
 # the patched partition is not placed in CI, and no taps are judged on its netlist
 early-eco1: eco1-synth
 	signoff run signoff/rsi_partition_eco1.toml -j $(SIGNOFF_JOBS) --early $(ECO1_PARTITION_BUILD)/synth.v \
@@ -77,11 +91,19 @@ early-eco1: eco1-synth
 ci:
 	scripts/ci.sh
 
-# release 1.2, the design now built: release 1.0's partition, the ECO to release 1.1's partition, the
-# compact top; the sign-off command on the partition's ECO configuration and on the compact top, then the
-# own checks on their outputs with the flat hold floor of +5 ps; the partition's whole run must exist
-# before the top's, whose levels check reads it
+# release 1.3, the design now built: release 1.0's partition, the ECO to release 1.1's partition, the
+# compact top of release 1.2 and the ECO on it; the sign-off command on the partition's ECO configuration
+# and on release 1.3's top, then the own checks on their outputs with the flat hold floor of +5 ps; the
+# partition's whole run must exist before the top's, whose levels check reads it
 signoff:
+	$(MAKE) eco2-layout
+	$(MAKE) eco1-check-floorplan eco1-image compact-checks eco2-image
+	$(MAKE) eco1-partition-signoff
+	$(MAKE) eco2-signoff
+	$(MAKE) checks-eco2
+
+# release 1.2's layouts and configuration, with the constraints of now
+signoff-1.2:
 	$(MAKE) compact-layout
 	$(MAKE) eco1-check-floorplan eco1-image compact-checks compact-routed-image
 	$(MAKE) eco1-partition-signoff
