@@ -42,18 +42,31 @@ ECO2_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: eco2-cluster eco2-layout eco2-signoff eco2-image checks-eco2 views-eco2
 
-$(ECO2_RESULTS)/6_final.def: $(COMPACT_ECO_RESULTS)/6_final.def $(REPO_ROOT)/scripts/eco2_cluster.tcl
-	rm -rf $(ECO2_STAGES) $(ECO2_CLUSTER_BUILD)/flow && mkdir -p $(ECO2_STAGES) $(ECO2_RESULTS) \
-	  $(ECO2_CLUSTER_BUILD)/flow/logs/asap7/rsi_cluster/base
+$(ECO2_STAGES)/3_route.def: $(COMPACT_ECO_RESULTS)/6_final.def $(REPO_ROOT)/scripts/eco2_cluster.tcl
+	rm -rf $(ECO2_STAGES) && mkdir -p $(ECO2_STAGES)
 	cd $(ECO2_STAGES) && ECO_THREADS=$(ECO2_THREADS) ECO_STAGES=$(ECO2_STAGES) \
 	  ECO_START_DB=$(COMPACT_ECO_RESULTS)/6_final.odb ECO_START_CHAINS=$(COMPACT_BUILD)/scan_chains.txt \
 	  ECO_CHAINS=$(ECO2_STAGES)/scan_chains.txt ECO_PARTITION_LIB=$(ECO1_PARTITION_VIEWS)/rsi_partition_fast.lib \
 	  ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_FILL_CELLS="$(COMPACT_FILL_CELLS)" \
 	  $(call layout_script,$(REPO_ROOT)/scripts/eco2_cluster.tcl,$(ECO2_STAGES)/eco.log)
+
+# then the hold ECO (e3): a delay cell ahead of each listed pin where the flat timing at SS read hold under the
+# +5 ps floor; the list is a file, since its pin names hold '$'
+ECO2_HOLD_LIST = $(REPO_ROOT)/flow/eco2_hold_cells.txt
+ECO2_HOLD_STAGES = $(ECO2_CLUSTER_BUILD)/hold
+
+$(ECO2_RESULTS)/6_final.def: $(ECO2_STAGES)/3_route.def $(ECO2_HOLD_LIST) $(REPO_ROOT)/scripts/compact_eco.tcl
+	rm -rf $(ECO2_HOLD_STAGES) $(ECO2_CLUSTER_BUILD)/flow && mkdir -p $(ECO2_HOLD_STAGES) $(ECO2_RESULTS) \
+	  $(ECO2_CLUSTER_BUILD)/flow/logs/asap7/rsi_cluster/base
+	cd $(ECO2_HOLD_STAGES) && ECO_THREADS=$(ECO2_THREADS) ECO_STAGES=$(ECO2_HOLD_STAGES) \
+	  ECO_START_DB=$(ECO2_STAGES)/3_route.odb ECO_HOLD_CELLS="$$(grep -v '^#' $(ECO2_HOLD_LIST))" \
+	  ECO_PARTITION_LIB=$(ECO1_PARTITION_VIEWS)/rsi_partition_fast.lib \
+	  ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_FILL_CELLS="$(COMPACT_FILL_CELLS)" \
+	  $(call layout_script,$(REPO_ROOT)/scripts/compact_eco.tcl,$(ECO2_HOLD_STAGES)/eco.log)
 	cp $(COMPACT_ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/
-	cp $(ECO2_STAGES)/3_route.odb $(ECO2_RESULTS)/6_final.odb
-	cp $(ECO2_STAGES)/3_route.v $(ECO2_RESULTS)/6_final.v
-	cp $(ECO2_STAGES)/3_route.def $@
+	cp $(ECO2_HOLD_STAGES)/3_route.odb $(ECO2_RESULTS)/6_final.odb
+	cp $(ECO2_HOLD_STAGES)/3_route.v $(ECO2_RESULTS)/6_final.v
+	cp $(ECO2_HOLD_STAGES)/3_route.def $@
 
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.def $(ECO1_PARTITION_BUILD)/final.gds
 	$(ECO2_FLOW) do-gds
