@@ -56,6 +56,25 @@ rsi_cluster_eco1,setup_slack_ns,0.041174
 rsi_cluster_eco1,synth_cells,23300
 rsi_cluster_eco1,timed_endpoints,92101
 rsi_cluster_eco1,wire_length_um,1.00015e+06
+rsi_cluster_eco2,bench_lost_cycles_per_step,56
+rsi_cluster_eco2,bench_peak_end_ns,4376
+rsi_cluster_eco2,bench_peak_start_ns,648.5
+rsi_cluster_eco2,bench_read_latency_cycles,6
+rsi_cluster_eco2,bench_write_latency_cycles,6
+rsi_cluster_eco2,cell_area_um2,5984.23
+rsi_cluster_eco2,core_area_um2,225008
+rsi_cluster_eco2,die_area_um2,226840
+rsi_cluster_eco2,excepted_endpoints,2666
+rsi_cluster_eco2,exceptions,30
+rsi_cluster_eco2,hold_slack_ns,0.008683
+rsi_cluster_eco2,max_delays_ns,73
+rsi_cluster_eco2,multicycles,19
+rsi_cluster_eco2,period_ns,1
+rsi_cluster_eco2,power_mw,466.397
+rsi_cluster_eco2,setup_slack_ns,0.046313
+rsi_cluster_eco2,synth_cells,23337
+rsi_cluster_eco2,timed_endpoints,92174
+rsi_cluster_eco2,wire_length_um,1.02338e+06
 rsi_partition,bench_lost_cycles_per_step,56
 rsi_partition,bench_peak_end_ns,4376
 rsi_partition,bench_peak_start_ns,648.5
