@@ -232,7 +232,7 @@ the sense alternates along a chain. Every flip-flop captures on the rising
 edge of its clock, and every lockup latch is transparent while its clock is
 low, so it holds the last bit of one domain through the high phase.
 
-.. list-table:: Chains of the views run on r17 and c25
+.. list-table:: Chains of release 1.3 (e1 and e3)
    :header-rows: 1
 
    * - Level
@@ -242,26 +242,27 @@ low, so it holds the last bit of one domain through the high phase.
      - Flip-flops by clock
    * - partition
      - 4
-     - 1,046 to 1,047
+     - 1,049
      - 6
-     - ``clk`` 4,097, ``ring_clk`` 89
+     - ``clk`` 4,097, ``ring_clk`` 99
    * - top
      - 32
-     - 1,244 to 1,246
-     - 58, of which 48 in the partitions
-     - ``clk`` 38,897, ``ring_clk`` 927, ``tck`` 2
+     - 1,247 to 1,250
+     - 66, of which 48 in the partitions
+     - ``clk`` 38,900, ``ring_clk`` 1,007, ``tck`` 2
 
-On r17 and c24, and again on r17 and c25, the traced lists were compared
-with the lists that the scan stitch wrote at placement and were equal,
-element for element and in the same order (all 4 and all 32 chains), so the
-later stages of the flow changed no chain. The top's chains are
-within 0.12% of their mean length.
+The figures come from the chain lists that the ECOs wrote, which the
+scan-shift check of ``make checks-eco2`` holds the final netlists to, chain
+by chain. The top's chains are within 0.23% of their mean length of 1,247.2.
+On release 1.0's layouts r17 and c25 the traced lists were also compared
+with the stitch's lists and were equal, element for element.
 
-The tester shifts with ``scan_en`` and ``test_mode`` at 1 and ``clk`` and
-``ring_clk`` at 100 MHz. One top chain (chain 19 in the lists of c24 and c25) also
-holds the two ``tck`` registers of the BIST done synchronizer, so ``tck`` must
-be pulsed with ``clk`` while that chain shifts. The scan-shift check of
-``make checks`` does so.
+The tester shifts with ``scan_en`` and ``test_mode`` at 1 and ``clk``,
+``ring_clk`` and ``tck`` pulsed together at 100 MHz. One top chain (chain 18 in
+release 1.3's list) holds the two ``tck`` registers of the BIST done
+synchronizer, behind a lockup latch on ``clk`` and ahead of one on ``tck``.
+Every top segment ends on a ``clk`` register ahead of its partition. The
+scan-shift check of ``make checks`` pulses ``tck`` with ``clk``.
 
 Clock pins and insertion delays
 -------------------------------
@@ -404,8 +405,8 @@ budgets*.
      - 10
    * - ``tms``, ``tdi``, ``tdo``
      - ``tck``
-     - 16,000
-     - 16,000, with ``tdo`` launched on the falling edge
+     - 16,000 (4,000 in ``shift``)
+     - 16,000 (4,000 in ``shift``), with ``tdo`` launched on the falling edge
      - 10
    * - ``scan_in``, ``scan_out``
      - ``clk`` at 100 MHz in ``shift``, ten cycles at speed
@@ -449,12 +450,13 @@ Clocks and resets
 At power-up the chip holds all three resets low while the clocks start.
 ``ring_rst_n`` must have been low for 16 ``ring_clk`` cycles before ``rst_n``
 rises, so that the core domain never loads its configuration from an unreset
-ring domain. Apart from that, the two may be released in either order. The
-block accepts
-beats and requests from the end of the core reset, about three ``ring_clk``
-cycles after the synchronized ``rst_n`` rises. Each reset may also be applied
-alone during traffic, with the effects tabled in *Interface*, section *Clocks
-and resets*.
+ring domain, and the two must be low together for at least three ``clk``
+cycles, which clears the watermark table. Apart from that, the two may be
+released in either order. The block accepts beats and requests from the end of
+the core reset, whose bound *Interface*, section *Clocks and resets*, gives.
+Each reset may also be applied alone during traffic, with the effects tabled
+in *Interface*, section *Clocks and resets*. A core reset alone keeps the
+watermark table, so the sources need not send finished pictures again.
 
 Source contract
 ---------------

@@ -26,7 +26,9 @@ happens in the cycle in which both are high at the rising edge that ends the
 cycle. *Latency N* from a transfer in cycle *c* means that the result is
 registered at the edge that ends cycle *c + N - 1*, so that a registered output
 presents it in cycle *c + N*. For a refill beat the result is the bank's
-capture of the write.
+capture of the write. Outputs keep valid high and their data unchanged until
+the transfer. An input may drop valid before its transfer; only transfers
+count.
 
 All buses of the eight links or engines at the top are packed vectors with link
 or engine *k* in the *k*-th slice, for example ``row_data[128k+127:128k]``.
@@ -75,12 +77,15 @@ register through its synchronizer and pipeline stages. A reset that is released
 earlier leaves the logic in an unknown state. At power-up, when the
 registers of both domains start unknown, ``ring_rst_n`` must have been low for
 16 ``ring_clk`` cycles before ``rst_n`` rises, so that the core domain never
-loads its configuration copy from an unreset ring domain.
+loads its configuration copy from an unreset ring domain, and the two must be
+low together for at least three ``clk`` cycles, which clears the watermark
+table and its owners.
 
 The *end of a core reset* is the first cycle after ``rst_n`` has risen in which
 the core-domain copies of the configuration have been loaded again from the
-ring domain (see Configuration transfer). That takes about three ``ring_clk``
-cycles after the synchronized reset ends. From that cycle on every core-domain
+ring domain (see Configuration transfer). The end of a core reset comes at
+most five ``ring_clk`` cycles after the later of the releases of ``rst_n`` and
+``ring_rst_n`` at the pins. From that cycle on every core-domain
 ready may be high, and a transfer in that first cycle is accepted and handled
 like any other.
 
@@ -91,18 +96,28 @@ like any other.
      - What it clears
      - What it keeps
    * - ``rst_n``
-     - Link input stages, crossbar state and credits, watermark table and its
-       owners, status bits, every partition's refill FIFO, window, counts, local
-       watermark, error count, BIST results and read pipeline. Beats and
-       requests in flight are lost and produce no response.
+     - Link input stages, crossbar state and credits, status bits, every
+       partition's refill FIFO, window, counts, local watermark, error count,
+       BIST results and read pipeline. Beats and requests in flight are lost
+       and produce no response. Segments due within four cycles after
+       ``rst_n`` falls at the pin may still appear; later ones do not.
      - Every ring register. They are sent to the core domain again after the
-       reset, so a core reset alone keeps the configuration.
+       reset, so a core reset alone keeps the configuration. The watermark
+       table and the owners of the tags: every line whose last beat was
+       accepted before the reset stays counted.
+   * - ``rst_n`` and ``ring_rst_n`` low together, as at power-up
+     - All that each of them clears, and the watermark table and its owners,
+       when the two pins are low together for at least three ``clk`` cycles.
+       With a shorter overlap, whether the table is cleared is free.
+     - Nothing beyond what either reset keeps.
    * - ``ring_rst_n``
      - Every ring register (to its default), every ring node's flit registers
        (a packet in flight is lost). ``ring_in_ready`` is low.
      - All core-domain state. The defaults are then sent to the core domain,
        which from then on works with them (every core's map entry disabled, so
-       new beats are dropped at the top).
+       new beats are dropped at the top). A read of ``STATUS`` or ``ERRORS``
+       whose data flit is at its node within six ``ring_clk`` cycles after
+       ``ring_rst_n`` rises at the pin can return 0.
    * - ``trst_n``
      - TAP controller (to Test-Logic-Reset), instruction register (to IDCODE),
        ``MBIST_CTRL``.
@@ -153,7 +168,7 @@ North edge: eight reconstructed-row links
    * - ``row_line``
      - 8 x 12
      - in
-     - Line of the beat.
+     - Line of the beat. A picture has at most 4,095 lines (0 to 4,094).
    * - ``row_group``
      - 8 x 8
      - in
@@ -338,7 +353,8 @@ Links and the source contract
 Each link carries the reconstructed lines of the pictures that its core
 reconstructs. A picture is carried by one link only. A line of a picture is sent
 as one beat per column group, and the beat of the last column group sent for a
-newly completed line has ``row_last`` set.
+newly completed line has ``row_last`` set. A picture has at most 4,095 lines
+(0 to 4,094).
 
 The interconnect stores no pixels outside the windows and never requests data.
 Whoever schedules the links (the *source*) keeps to the following contract, and
@@ -382,7 +398,11 @@ The top keeps, for each of the 16 pictures, the number of completed lines
 entry to line + 1. Each beat is sent on with a watermark: line + 1 for a beat
 with ``row_last``, else the entry's value when the beat is accepted. While bit
 *p* of ``WM_RESET`` is set, entry *p* is held at 0 and the link that owns tag
-*p* is forgotten.
+*p* is forgotten. While a ``WM_RESET`` bit is 1, whether beats of its picture
+on two links set ``STATUS[0]`` is free. A core reset alone keeps every entry
+and owner, so a picture
+that has finished is searched after the reset as before it; only both resets
+together clear them (see Effect of the resets).
 
 Multicast and credits
 ---------------------
@@ -390,7 +410,8 @@ Multicast and credits
 A beat accepted on link *s* gets a target mask: bit *k* is set when map entry
 *k* is enabled and names the beat's picture. The mask is taken from the map as
 it stands when the beat is accepted. A beat with an empty mask is accepted and
-dropped.
+dropped. Outside reset, ``row_ready`` of a link is low only while its held beat
+waits for a target that runs BIST or sends another link's beat.
 
 The crossbar sends a beat to each of its targets, in any order and in any
 cycles, and the link takes its next beat only after every target has taken the
@@ -494,10 +515,14 @@ captured by its banks at the edge ending cycle *c + 5*: a north-pin-to-SRAM
 latency of six cycles.
 
 Refill writes and reads share the banks. A read keeps the bank cycle that its
-timing needs. ``srch_req_ready`` is low for one cycle for each written beat and
-is otherwise high, unless the partition is in reset, its configuration is not
+timing needs. ``srch_req_ready`` is low for one cycle for each written beat, in
+the cycle after the beat leaves the refill FIFO (cycle *c* + 5 for a beat on
+the north pins in cycle *c*, without contention), and is otherwise high, unless the partition is in reset, its configuration is not
 yet loaded, or BIST runs. So a refill of *n* written beats costs exactly *n*
-read cycles. Dropped beats cost none.
+read cycles. Dropped beats cost none. A written beat is captured by its banks
+at the latest three cycles after it leaves the FIFO. A read transferred four or
+more cycles after a beat leaves the FIFO is clamped with that beat's count and
+watermark.
 
 BIST against traffic
 ~~~~~~~~~~~~~~~~~~~~
@@ -507,7 +532,8 @@ leaves the refill FIFO, so the top's credits for the partition run out and its
 beats wait at the top. Reads transferred before the start complete normally,
 and so does a write already past the FIFO. When BIST ends, every count and *W*
 are cleared (the window stays loaded), so reads are clamped until the window is
-refilled.
+refilled. When BIST ends, the FIFO releases its beats one per cycle from the
+cycle in which ``srch_req_ready`` rises.
 
 Memory BIST
 -----------
@@ -547,7 +573,7 @@ two flits:
 Every node passes every flit on in order. A node that is addressed by a write
 loads its register from the data flit. A node addressed by a read replaces the
 data flit with the register's value. An unknown address reads 0 and ignores
-writes. A packet addressed to no node comes back unchanged. The flit after a
+writes. Bits outside the listed fields read 0 and ignore writes. A packet addressed to no node comes back unchanged. The flit after a
 header is always taken as its data flit.
 
 .. list-table:: Top registers (node 8)
@@ -583,7 +609,8 @@ header is always taken as its data flit.
 ``STATUS[0]``: a beat of a picture arrived on a link other than the one that
 first carried it since its entry was last cleared. ``STATUS[1]``: a beat with
 ``row_last`` whose line + 1 is not above its picture's entry. ``STATUS[2]``: a
-``WM_RESET`` bit was set while an enabled map entry named that picture.
+``WM_RESET`` bit and an enabled map entry naming that picture were both set, in
+either order.
 
 .. list-table:: Partition registers (node = ``part_id``)
    :header-rows: 1
@@ -663,6 +690,11 @@ core reset, or 0, and never a value made of two counts:
      - 0
    * - At other times
      - The count, which can lag by a few ``ring_clk`` cycles
+   * - Within six ``ring_clk`` cycles after ``ring_rst_n`` rises at the pin
+     - The count, or 0
+
+Reads of ``STATUS`` and ``ERRORS`` show a change in the core domain at most
+four ``ring_clk`` cycles later.
 
 TAP
 ---
@@ -721,7 +753,9 @@ Orders that are free or fixed
        banks; reads after it see the new window.
    * - Load or step against beats in flight
      - Beats are filtered against the window that holds when they leave the
-       FIFO. Beats that left before are written to the old window.
+       FIFO. Beats that left before are written to the old window. A command
+       transferred in cycle *t* applies to beats that leave the FIFO from cycle
+       *t* + 2 on.
    * - BIST against traffic
      - See BIST against traffic. The banks' contents after BIST are undefined.
    * - Configuration change against traffic
@@ -735,11 +769,16 @@ Orders that are free or fixed
    * - Several links to one partition
      - Round robin per output; order between links is free.
 
-Release 1.0
------------
+Earlier releases
+----------------
 
-This document describes release 1.1. Release 1.0 differs only in ``ERRORS``,
-which is read only there, so that only a core reset clears it.
+This document describes release 1.3. Releases 1.1 and 1.2 differ only in the
+watermark table: a core reset alone clears every entry and owner there, so
+after it a finished picture is served with watermark 0 and every read of it
+returns an empty segment, and the live beats of a picture still streaming
+carry watermark 0 until its next ``row_last``. Release 1.0 differs in that as
+well, and in ``ERRORS``, which is read only there, so that only a core reset
+clears it.
 
 Release 1.0 has a known limitation. A read of ``ERRORS`` during a core reset
 can return a mixture of two counts, because the reset changes several bits of

@@ -66,8 +66,8 @@ Test-Logic-Reset even with ``tck`` stopped.
 
 Every ready is low while the logic behind it is in reset. A core reset ends
 only when the core-domain copies of the configuration have been loaded again
-from the ring domain, about three ``ring_clk`` cycles (30 core cycles) after
-the synchronized reset rises, so that no beat is accepted with an empty map.
+from the ring domain (*Interface*, section *Clocks and resets*, gives the
+bound), so that no beat is accepted with an empty map.
 What each reset alone clears and keeps is tabled in *Interface*, section
 *Clocks and resets*.
 

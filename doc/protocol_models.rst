@@ -107,7 +107,9 @@ The model holds the refill FIFO, the ``rf_credit`` register and the top's
 credit counter, the write register, the window (picture, origin, first line),
 the per-group counts, the local watermark, the registered clamp minima for
 each run of groups a read can touch, the request register, the clamped address
-register and the banks. A beat leaving the FIFO is filtered against the window
+register and the banks. The model's ready is low in the cycle in which a
+written beat leaves the FIFO, one cycle ahead of the RTL's registered ready. A
+beat leaving the FIFO is filtered against the window
 of that cycle. An accepted read takes the banks two cycles after its transfer;
 a write meets it by waiting one cycle. The banks record, for each group slot
 and window row, which line of which group they hold in the current stay of
@@ -223,6 +225,9 @@ case.
      - Holding ready low while a written beat waits at the FIFO head costs two
        read cycles for the second beat of a burst. Letting that beat leave only
        into an empty write register makes the head wait two cycles.
-     - With one write register, ``srch_req_ready`` must be low exactly in the
-       cycle in which a beat that will be written leaves the FIFO, and such a
-       beat leaves when the write register is empty or writes in that cycle.
+     - With one write register, ``srch_req_ready`` must be low for one cycle
+       for each beat that will be written, and such a beat leaves when the
+       write register is empty or writes in that cycle. The model lowers the
+       ready in the cycle in which the beat leaves the FIFO. The RTL registers
+       the ready from that exit decision, so it is low in the cycle after;
+       each written beat still costs one read cycle.

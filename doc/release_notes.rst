@@ -4,8 +4,48 @@ Release notes
 Alicante-RSI is released as two signed-off layouts, the partition
 ``rsi_partition`` and the top ``rsi_cluster`` that holds eight copies of it.
 Each release is named by a commit. ``make signoff`` builds and judges the
-newest release, 1.2, from a clean checkout, and ``make signoff-1.1`` and
-``make signoff-release`` the earlier ones.
+newest release, 1.3, from a clean checkout, and ``make signoff-1.2``, ``make
+signoff-1.1`` and ``make signoff-release`` the earlier ones.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's partition e1 and its compact top k27, and
+changes the top by scripted ECOs on its routed database (e2, then e3; record
+*Top e2 and e3*):
+
+* A core reset alone keeps the watermark table and the owners of the tags,
+  so a finished picture is searched after the reset as before it and a
+  picture that streams through it counts no false skip. The table is cleared
+  only while both resets are in force, as at power-up, or by ``WM_RESET``
+  (*Interface*, Effect of the resets and Watermark table). The change is
+  ``eco/rtl2.patch`` with the testbench's ``eco/tb2.patch``.
+* Every top scan segment ends on a ``clk`` register, with the ``ring_clk``
+  and ``tck`` registers behind lockup latches on their own clocks, so the
+  hop into each partition's ``scan_in`` is a ``clk`` path. In ``shift``
+  ``tck`` is timed at the shift rate, and at speed the hop into a partition
+  gets the ten cycles of a shift, as the scan ports do (*Timing
+  constraints*, Scan chains).
+* e3 adds one delay cell ahead of each of three link entry registers whose
+  flat hold at SS read +2.6 to +4.7 ps on e2, under the +5 ps floor.
+
+The partition's layout, the top's outline, pins, placement and routes of
+release 1.2 stay; 101 cells are added and 186 nets routed again.
+
+On a clean checkout of ``42ed2e0`` the steps of ``make signoff`` with
+``SIGNOFF_FLAGS=--release`` ended in ``SIGNOFF PASS rsi_partition_eco1`` (30
+checks) and ``SIGNOFF PASS rsi_cluster_eco2`` (31 checks): setup +46.3 ps
+at SS, hold +8.7 ps at FF, drop 1.34%, 466.40 mW, 0 DRC on the drawn windows,
+lines and branches 100%, mutants 96.7% and control 95%. Its own checks passed
+66 of 66, the flat hold +6.5 ps at SS and +6.7 ps at FF among them. The
+partitions' scan entries, timed in ``shift`` as the tester pulses the clocks,
+read +183.4 ps at SS and +82.5 ps at FF, each fed from ``clk``; on release
+1.2 the same check reads -70.9 ps with nine entries fed from ``ring_clk`` or
+``tck``. The README gives the table.
+
+.. image:: images/rsi_cluster_eco2.png
+   :width: 560
+   :alt: routed top e3
 
 Release 1.2
 -----------

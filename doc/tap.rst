@@ -137,7 +137,8 @@ to 1.
 MBIST_STATUS
 ~~~~~~~~~~~~
 
-65 bits, read only, loaded in Capture-DR. Bits shifted in are ignored.
+65 bits, read only, loaded in Capture-DR. Bits shifted in from ``tdi`` reach
+``tdo`` after 65 shifts and change no state.
 
 .. list-table::
    :header-rows: 1
@@ -191,9 +192,9 @@ reset. The shift registers and ``tdo`` have no reset, so ``tdo`` is unknown
 after power-up until the first falling edge of ``tck``.
 
 The TAP's registers are not in the scan chains. The two ``tck`` registers of
-the BIST done synchronizer belong to the BIST sequencer and are scanned, so the
-chain that holds them shifts only with ``tck`` pulsed (*Integration notes*,
-section *Scan chain lists*).
+the BIST done synchronizer belong to the BIST sequencer and are scanned, and
+the tester pulses ``tck`` with the shift clock in ``shift`` (*Integration
+notes*, section *Scan chain lists*).
 
 .. list-table:: Registers outside the scan chains
    :header-rows: 1
@@ -296,7 +297,8 @@ edge is numbered from the first rising edge of ``clk`` after that ``tck`` edge.
    * - Event
      - Time after that edge
    * - every partition takes its banks (``srch_req_ready`` low)
-     - at the 4th ``clk`` edge
+     - at the 4th ``clk`` edge: ``srch_req_ready`` falls at the 4th ``clk``
+       edge, so a request can still transfer at that edge
    * - every partition ends its March C- and releases the banks
      - at the 2,569th ``clk`` edge, 2,565 cycles with the banks taken
    * - ``done`` set in the core domain

@@ -105,7 +105,12 @@ Runs
      - A sticky ``STATUS`` bit. A core reset in mid-traffic with a load, a
        beat and reads waiting at the pins, which must be taken in the first
        cycle after the reset ends. ``RANGE`` and the map kept through it and
-       through a second reset of 16 cycles.
+       through a second reset of 16 cycles. Then, after both resets as at
+       power-up, the watermark table across a core reset: a finished picture
+       searched before and after it (every row unclamped, ``ERRORS`` 0), a
+       picture streaming through it (``ERRORS`` 0), the kept entry and owner
+       seen through ``STATUS``, and both resets together, overlapping by 100
+       and by 4 cycles, clearing entry and owner.
      - 
    * - ``ring_reset``
      - A ring reset with one packet in flight and one waiting for the first
@@ -503,17 +508,26 @@ netlists* and *Own checks on their bad inputs*.
        not counted as unannotated. Setup is judged apart at flip-flops,
        macros and ports, from latches, and at latches with their borrow.
        Hold must reach a floor (``FLAT_HOLD_MIN_PS``), 0 for releases 1.0
-       and 1.1 and +5 ps for release 1.2 (``make checks-compact``).
+       and 1.1 and +5 ps for releases 1.2 and 1.3 (``make checks-compact``,
+       ``make checks-eco2``). In ``shift`` each of the 32 partition scan
+       entries is also timed for hold with the crossing exceptions taken
+       back, as the tester pulses the three clocks together, and must be fed
+       by a ``clk`` register (``flat_scan_entries_SS``, ``_FF``).
      - a 40 ps clock across two partitions, a latch whose output path
        misses, and release 1.1's outputs against the +5 ps floor
-       (``check-bad-flat-hold``, which needs release 1.1's sign-off runs)
+       (``check-bad-flat-hold``, which needs release 1.1's sign-off runs);
+       for the scan entries, release 1.2's compact top, 9 entries fed from
+       ``ring_clk`` or ``tck`` registers and -70.9 ps of hold at SS
    * - scan paths
      - Proves, in every mode at 1 GHz under its constraints, that scan data
        from ``scan_in`` reaches only scan inputs whose enable is held at 0
        (through lockup latches), and that each ``scan_out`` is driven by one
        chain end through buffers alone: the ground of the scan ports'
-       multicycle paths (*Timing*).
-     - a lockup latch that also feeds a register's data input
+       multicycle paths (*Timing*). At the top it walks each partition's
+       ``scan_in`` too, the ground of the multicycle paths into the
+       partitions at speed.
+     - a lockup latch that also feeds a register's data input, and a
+       partition's entry latch that does (``scan_entry_bad.v``)
    * - targets
      - SLVT share at each level, chain balance (one flip-flop in the
        partition, 2% at the top), partition aspect ratio, channels and

@@ -34,7 +34,7 @@ Clocks and modes
      - both
    * - TAP
      - ``tck``
-     - 40,000
+     - 40,000 (10,000 in ``shift``)
      - top
 
 The three clocks are asynchronous to each other. Every clock has 30 ps of
@@ -190,10 +190,10 @@ tree is built. The minimum delay of every port is 0.
      - 40% of 10 ns
    * - ``tms``, ``tdi``, ``tdo``
      - ``tck``
-     - 16,000
-     - 16,000
-     - 40% of 40 ns; ``tdo`` is launched on the falling edge, so it has
-       4,000 ps to leave
+     - 16,000 (4,000 in ``shift``)
+     - 16,000 (4,000 in ``shift``)
+     - 40% of the ``tck`` period; ``tdo`` is launched on the falling edge,
+       so it has 4,000 ps to leave (1,000 ps in ``shift``)
    * - ``scan_in``, ``scan_out``
      - ``clk``
      - 4,000
@@ -325,6 +325,14 @@ Every exception in the files has its reason in a comment above it.
      - Scan data moves only while shifting at 100 MHz, so at speed the scan
        ports keep the shift's 10 ns. The exceptions are set only once the
        chains are stitched, since before that the ports reach no register.
+   * - ``set_multicycle_path`` of 10 (hold 9) to each partition's
+       ``scan_in`` (with the partitions flat, to their entry latches)
+     - top, at-speed modes
+     - A partition's scan flip-flops take ``scan_in`` only with ``scan_en``
+       at 1, so at speed the hop from the last register of a top segment
+       keeps the shift's 10 ns. The ``clk`` registers of the segments that
+       feed ``u_part0`` lie hundreds of micrometres from its pins, too far
+       for one core cycle at SS. In ``shift`` the hop is timed as it runs.
    * - ``set_max_delay -ignore_clock_latency`` 6,000 from ``scan_en`` and
        ``test_mode``, ``set_false_path -hold``
      - both, flow only
@@ -405,8 +413,10 @@ or is data held stable under a synchronized handshake.
    * - top
      - ``rst_n``, ``ring_rst_n`` pins
      - ``clk``, ``ring_clk``
-     - ``u_core_reset.u_sync``, ``u_ring_reset.u_sync``; in test mode the
-       tester drives them as synchronous inputs through the bypass
+     - ``u_core_reset.u_sync``, ``u_ring_reset.u_sync``, and
+       ``u_table_reset.u_sync``, which takes ``ring_rst_n`` to ``clk`` for the
+       watermark table; in test mode the tester drives them as synchronous
+       inputs through the bypass
    * - top
      - ``trst_n`` pin
      - ``tck``
@@ -417,21 +427,23 @@ Outside test mode the core reset's test-mode multiplexer keeps a redundant
 term that joins the ``rst_n`` pin to the reset pipeline. ``test_mode`` = 0
 masks it, so the pin acts only through the synchronizer.
 
-At the top, each top scan segment ends on the ``scan_in`` pin of a partition,
-whose chain starts with a lockup latch. The partition's scan flip-flops take
-that pin only in ``shift``, so these hops are listed as scan entries and not
-as functional crossings, whatever the domain of the segment's last register.
+At the top, each top scan segment ends on a ``clk`` register that drives the
+``scan_in`` pin of a partition, so the hop is a ``clk`` path in every mode and
+no crossing. The scan-path check proves, for the scan ports and for every
+partition's ``scan_in``, that scan data reaches only scan inputs whose enable
+is 0 at speed, which is the ground of both multicycle paths.
 
 Scan chains
 -----------
 
-In ``shift`` the chains cross between ``clk`` and ``ring_clk`` through lockup
-latches, and the crossing exceptions above apply there too. The timing
-therefore bounds those hops for setup and leaves their hold to the lockup
-latch, which gives half a shift period. A chain must begin and end on a
-``clk`` register, because the scan ports are timed against ``clk`` and a
-ring-domain register at either end would fall under the one-period crossing
-bound. The last register of a top segment, which drives a partition's
-``scan_in``, should be a ``clk`` register too, so that the hop is timed with
-its hold like any other shift path. A shift pulses ``clk`` and ``ring_clk``, so a ``tck``
-register in a chain would not shift.
+In ``shift`` the tester pulses ``clk``, ``ring_clk`` and ``tck`` together at
+100 MHz, so ``tck`` is timed at the shift rate there. The chains cross between
+the clocks through lockup latches, each on the clock of the register ahead of
+it, and the crossing exceptions above apply there too. The timing therefore
+bounds those hops for setup and leaves their hold to the lockup latch, which
+gives half a shift period. A chain begins on a ``clk`` register and each top
+segment ends on one, so the scan ports and the hop into a partition's
+``scan_in`` are timed with their hold like any other shift path. The flat
+check of each partition's scan entry in ``shift`` times that hop with the
+crossing exceptions taken back, and fails when a register of another clock
+feeds it.

@@ -116,3 +116,7 @@ k26,cluster,route,50.8,0,10.1,,0,,45053
 k26,cluster,release run,41.7,0,8.7,,0,5972,45053
 k27,cluster,hold ECO on k26,41.7,0,8.7,,0,5972,45054
 k27,cluster,release run,41.7,0,8.7,,0,5972,45054
+e2,cluster,ECO on k27,46.3,0,8.7,,0,5984,45152
+e2,cluster,make signoff --release (clean checkout; record row missing),46.3,0,8.7,,0,5984,45152
+e3,cluster,hold ECO on e2,46.3,0,8.7,,0,5984,45155
+e3,cluster,record run,46.3,0,8.7,,0,5984,45155
