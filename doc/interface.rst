@@ -411,7 +411,8 @@ A beat accepted on link *s* gets a target mask: bit *k* is set when map entry
 *k* is enabled and names the beat's picture. The mask is taken from the map as
 it stands when the beat is accepted. A beat with an empty mask is accepted and
 dropped. Outside reset, ``row_ready`` of a link is low only while its held beat
-waits for a target that runs BIST or sends another link's beat.
+waits for a target that runs BIST or still takes the beats held during it, or
+that sends another link's beat.
 
 The crossbar sends a beat to each of its targets, in any order and in any
 cycles, and the link takes its next beat only after every target has taken the
@@ -503,10 +504,11 @@ A read transferred in cycle *c* presents its segment in cycle *c + 6*, whatever
 else happens, BIST and resets aside.
 
 A read is clamped against the window, counts and watermark that hold after every
-earlier request and after every beat written at least five cycles before its
-transfer. Whether a beat written later is seen is free, but a row is returned
-unclamped only if its pixels are in the banks: a read never returns a row that
-is not written.
+earlier request and after every beat that left the refill FIFO at least four
+cycles before its transfer, one cycle more for each step transferred from the
+cycle in which the beat left. Whether a later beat is seen is free, but a row is
+returned unclamped only if its pixels are in the banks: a read never returns a
+row that is not written.
 
 A beat that enters the refill FIFO at the edge ending cycle *c* and is written
 is captured by its two banks at the edge ending cycle *c + 2* when no read
@@ -520,9 +522,7 @@ the cycle after the beat leaves the refill FIFO (cycle *c* + 5 for a beat on
 the north pins in cycle *c*, without contention), and is otherwise high, unless the partition is in reset, its configuration is not
 yet loaded, or BIST runs. So a refill of *n* written beats costs exactly *n*
 read cycles. Dropped beats cost none. A written beat is captured by its banks
-at the latest three cycles after it leaves the FIFO. A read transferred four or
-more cycles after a beat leaves the FIFO is clamped with that beat's count and
-watermark.
+at the latest three cycles after it leaves the FIFO.
 
 BIST against traffic
 ~~~~~~~~~~~~~~~~~~~~
@@ -745,9 +745,9 @@ Orders that are free or fixed
    * - Requests that meet
      - Outcome
    * - Refill write and read on one bank
-     - The read keeps its cycle; the write waits. Whether a read transferred
-       within five cycles of the write sees the new line is free, but it never
-       sees an unwritten line unclamped.
+     - The read keeps its cycle; the write waits. Whether a read sees the new
+       line before Timing of requests requires it is free, but it never sees an
+       unwritten line unclamped.
    * - Step or load against reads in flight
      - Reads transferred before the command complete with the old window and
        banks; reads after it see the new window.

@@ -143,7 +143,7 @@ model), the skip rule and ``ERRORS`` (checked in the crossbar model, where the
 source is modelled), ``RANGE`` (fixed at 127), the wrap of the origin modulo
 256, the read stages after the bank cycle (capture, rotation, shift), watermarks
 other than line + 1, BIST, resets and the configuration. The model does not
-check that a read sees a beat written five cycles before its transfer. A window
+check the visibility bound of *Interface*, Timing of requests. A window
 of three rows (four lines) was also explored and found no error, but it took
 705 s for 611,195 states, so the committed model has two rows.
 

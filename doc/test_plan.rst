@@ -59,9 +59,9 @@ The reference model (``rsi_model``) follows *Interface*. The top model keeps
 the map, the watermark table, the owners of the tags and ``STATUS``, and
 computes each beat's target mask and watermark. The partition model keeps the
 window, the counts, the local watermark and ``ERRORS``. Where the
-specification leaves an outcome free (a beat written less than five cycles
-before a read, the order between links, a configuration change in flight), the
-model keeps a lower and an upper bound, and a read passes if its row lies
+specification leaves an outcome free (a beat seen by a read before the bound
+of *Interface*, Timing of requests; the order between links; a configuration
+change in flight), the model keeps a lower and an upper bound, and a read passes if its row lies
 between them. Reads issued at quiet points, after all traffic has drained,
 must match exactly. Every run ends with such a sweep and with a check of
 ``ERRORS`` and ``STATUS`` over the ring.
