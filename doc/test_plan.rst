@@ -110,7 +110,13 @@ Runs
        searched before and after it (every row unclamped, ``ERRORS`` 0), a
        picture streaming through it (``ERRORS`` 0), the kept entry and owner
        seen through ``STATUS``, and both resets together, overlapping by 100
-       and by 4 cycles, clearing entry and owner.
+       and by 4 cycles, clearing entry and owner. Then a ``row_last`` beat
+       waiting on link 2 as ``rst_n`` falls, at three phases and with reset
+       lengths of 16 to 38 cycles, once with valid dropped during the reset:
+       it must be transferred exactly once after the reset, in the first
+       ready cycle, and ``STATUS`` must stay 0. Last, twelve core resets at
+       random phases while six links stream, with last beats waiting at the
+       fall and beats dropped and offered again.
      - 
    * - ``ring_reset``
      - A ring reset with one packet in flight and one waiting for the first
@@ -566,5 +572,8 @@ Not covered
   ``errors`` run of release 1.1 does.
 * ``tdo`` is unknown after power-up until the first falling edge of ``tck``,
   and the four-state check accepts that.
+* The random core resets of ``core_reset`` run with one seed. The
+  request ports and the ring input are not aimed at with a transfer waiting
+  as their reset falls.
 * Power uses the activity of the ``workload`` run, which approaches the peak
   load but does not hold every core refilling in every cycle.
