@@ -4,8 +4,37 @@ Release notes
 Alicante-RSI is released as two signed-off layouts, the partition
 ``rsi_partition`` and the top ``rsi_cluster`` that holds eight copies of it.
 Each release is named by a commit. ``make signoff`` builds and judges the
-newest release, 1.3, from a clean checkout, and ``make signoff-1.2``, ``make
-signoff-1.1`` and ``make signoff-release`` the earlier ones.
+newest release, 1.4, from a clean checkout, and ``make signoff-1.3``, ``make
+signoff-1.2``, ``make signoff-1.1`` and ``make signoff-release`` the earlier
+ones.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's partition e1 and changes its routed top e3 by
+one scripted ECO (e4, record *Top e4*). Each link's ``row_valid`` is gated by
+the ``rst_n`` pin, as the port's ``row_ready`` is, so a link takes a beat only
+when its port transfers it. In release 1.3 a link could take a beat in the
+two to four cycles between the pin's fall and the synchronized reset, which
+the kept watermark table then counted, and a ``row_last`` beat transferred
+after the reset set ``STATUS[1]``. The change is ``eco/rtl3.patch``, with the
+testbench's ``eco/tb3.patch``, whose ``core_reset`` run now holds last beats
+on the links through core resets and fails on release 1.3's RTL. Eight AND
+gates are added behind the ports' input buffers and 20 nets routed again;
+the top's setup slack falls from +46.3 to +27.2 ps at SS on the valid's path.
+
+On a clean checkout of ``b3c8560`` (the layouts and the partition's run built
+at ``192bfc3``, whose build inputs are the same) the steps of ``make
+signoff`` with ``SIGNOFF_FLAGS=--release`` ended in ``SIGNOFF PASS
+rsi_partition_eco1`` (30 checks) and ``SIGNOFF PASS rsi_cluster_eco3`` (31
+checks): setup +27.2 ps at SS, hold +8.7 ps at FF, drop 1.34%, 466.40 mW, 0
+DRC on the drawn windows, lines and branches 100%, mutants 96.7% and control
+90%. Its own checks passed 66 of 66, with flat setup +28.8 ps at SS and flat
+hold +8.7 ps at SS and +6.7 ps at FF. The README gives the table.
+
+.. image:: images/rsi_cluster_eco3.png
+   :width: 560
+   :alt: routed top e4
 
 Release 1.3
 -----------

@@ -309,8 +309,9 @@ Every exception in the files has its reason in a comment above it.
        ``rst_n``, ``set_false_path -hold``
      - top, all modes
      - The pin is asynchronous. It is synchronized inside and also forces
-       ``row_ready`` and ``srch_req_ready`` low, which must happen before the
-       synchronized reset acts, two cycles after the pin at the soonest.
+       ``row_ready`` and ``srch_req_ready`` low and gates each link's
+       ``row_valid`` (release 1.4), which must happen before the synchronized
+       reset acts, two cycles after the pin at the soonest.
    * - the same from ``ring_rst_n``, 20,000
      - top, all modes
      - As ``rst_n``, for ``ring_in_ready`` and the ring domain.

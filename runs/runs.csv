@@ -120,3 +120,5 @@ e2,cluster,ECO on k27,46.3,0,8.7,,0,5984,45152
 e2,cluster,make signoff --release (clean checkout; record row missing),46.3,0,8.7,,0,5984,45152
 e3,cluster,hold ECO on e2,46.3,0,8.7,,0,5984,45155
 e3,cluster,record run,46.3,0,8.7,,0,5984,45155
+e4,cluster,ECO on e3,27.2,0,8.7,,,5985,45163
+e4,cluster,record run,27.2,0,8.7,,0,5985,45163
