@@ -53,7 +53,7 @@ once with valid dropped during the reset; the beat must be transferred
 exactly once, in the first ready cycle after the reset, and ``STATUS`` must
 read 0. It ends with twelve core resets at random phases while six links
 stream, with last beats waiting at the fall (19 with the run's seed) and
-beats dropped during the reset and offered again (17, 6 of them last). The
+beats dropped during the reset and offered again (12, 8 of them last). The
 cases were first a run of their own, but the sign-off command takes at most
 12 runs, so they joined ``core_reset``. On release 1.3's RTL the run fails::
 
