@@ -121,7 +121,14 @@ Runs
    * - ``ring_reset``
      - A ring reset with one packet in flight and one waiting for the first
        ready. Defaults read back. Beats dropped at the top until the map is
-       written again.
+       written again. Then picture 4 with lines 0 to 9 complete and no map
+       entry naming it, and ten ring resets that cut a ``WM_RESET`` write
+       of bit 4 after two writes of ``MAP7``: with 0 to 6 idle edges
+       between the writes, ``ring_rst_n`` falls 0.3 to 2 ns after the
+       header's transfer, and the data flit is held for one to four edges
+       with ``ring_in_ready`` low, then dropped; once the header itself is
+       held instead. After each reset core 0 loads picture 4 and reads row
+       5 and others: entry 4 must still be 10, and ``STATUS`` 0.
      - 
    * - ``tap_reset``
      - ``trst_n`` with ``tck`` stopped, in mid-scan, and reset by five TMS
@@ -573,7 +580,8 @@ Not covered
 * ``tdo`` is unknown after power-up until the first falling edge of ``tck``,
   and the four-state check accepts that.
 * The random core resets of ``core_reset`` run with one seed. The
-  request ports and the ring input are not aimed at with a transfer waiting
-  as their reset falls.
+  request ports are not aimed at with a transfer waiting as ``rst_n``
+  falls. The ring input is aimed at by the ``WM_RESET`` cases of
+  ``ring_reset`` alone, at fixed spacings and phases.
 * Power uses the activity of the ``workload`` run, which approaches the peak
   load but does not hold every core refilling in every cycle.
