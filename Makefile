@@ -9,12 +9,14 @@ include flow/eco1.mk
 include flow/compact.mk
 include flow/eco2.mk
 include flow/eco3.mk
+include flow/eco4.mk
 
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
 .PHONY: help sim model lock function-partition function-cluster function-release function-eco1 early-partition early-cluster \
-  early-eco1 early-compact function-eco2 early-eco2 function-eco3 early-eco3 ci signoff signoff-1.3 signoff-1.2 signoff-1.1 \
+  early-eco1 early-compact function-eco2 early-eco2 function-eco3 early-eco3 function-eco4 early-eco4 ci signoff signoff-1.4 \
+  signoff-1.3 signoff-1.2 signoff-1.1 \
   signoff-release images
 
 help:
@@ -24,11 +26,13 @@ help:
 	@echo "make function-release  function checks of release 1.0 at both levels (outside CI)"
 	@echo "make function-eco1     function checks of release 1.1 on the patched partition, in CI"
 	@echo "make early-eco1        constraints of release 1.1 on the patched partition's netlist, in CI"
-	@echo "make function-eco3     the bench and coverage of release 1.4 on the patched top, in CI"
-	@echo "make early-eco3        constraints of release 1.4 on the patched top's synthesized netlist, in CI"
+	@echo "make function-eco4     the bench and coverage of release 1.5 on the patched top, in CI"
+	@echo "make early-eco4        constraints of release 1.5 on the patched top's synthesized netlist, in CI"
+	@echo "make function-eco3     the bench and coverage of release 1.4 on its patched top (outside CI)"
 	@echo "make function-eco2     the bench and coverage of release 1.3 on its patched top (outside CI)"
-	@echo "make signoff           release 1.4: release 1.1's partition, the compact top and its ECOs from a clean"
+	@echo "make signoff           release 1.5: release 1.1's partition, the compact top and its ECOs from a clean"
 	@echo "                       checkout to GDS, the sign-off command on both levels and the own checks"
+	@echo "make signoff-1.4       release 1.4's layouts and configuration"
 	@echo "make signoff-1.3       release 1.3's layouts and configuration"
 	@echo "make signoff-1.2       release 1.2's layouts and configuration: release 1.1's partition and the compact top"
 	@echo "make signoff-1.1       release 1.1 as it was signed off: both levels to GDS, the ECO, the sign-off command and own checks"
@@ -36,7 +40,8 @@ help:
 	@echo "                       (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the release bars;"
 	@echo "                       the command refuses both at once)"
 	@echo "make views             hand-off views of release 1.0's levels, in build/views (views-eco1: release 1.1,"
-	@echo "                       views-compact: release 1.2, views-eco2: release 1.3, views-eco3: release 1.4)"
+	@echo "                       views-compact: release 1.2, views-eco2: release 1.3, views-eco3: release 1.4,"
+	@echo "                       views-eco4: release 1.5)"
 
 # testbench
 sim:
@@ -62,6 +67,10 @@ function-release:
 	$(MAKE) --no-print-directory function-partition
 
 # the top's bench on a patched copy, without mutants, which the whole sign-off runs
+function-eco4: eco4-source
+	signoff run signoff/rsi_cluster_eco4.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage \
+	  --out $(CI_OUT)/function_eco4
+
 function-eco3: eco3-source
 	signoff run signoff/rsi_cluster_eco3.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage \
 	  --out $(CI_OUT)/function_eco3
@@ -86,7 +95,11 @@ early-compact: $(CLUSTER_BUILD)/synth.v
 	signoff run signoff/rsi_cluster_compact.toml -j $(SIGNOFF_JOBS) --early $(CLUSTER_BUILD)/synth.v \
 	  --out $(CI_OUT)/early_compact
 
-# release 1.4's configuration on the patched top's synthesized netlist, in CI
+# release 1.5's configuration on the patched top's synthesized netlist, in CI
+early-eco4: eco4-synth
+	signoff run signoff/rsi_cluster_eco4.toml -j $(SIGNOFF_JOBS) --early $(ECO4_CLUSTER_BUILD)/synth.v \
+	  --out $(CI_OUT)/early_eco4
+
 early-eco3: eco3-synth
 	signoff run signoff/rsi_cluster_eco3.toml -j $(SIGNOFF_JOBS) --early $(ECO3_CLUSTER_BUILD)/synth.v \
 	  --out $(CI_OUT)/early_eco3
@@ -103,11 +116,19 @@ early-eco1: eco1-synth
 ci:
 	scripts/ci.sh
 
-# release 1.4, the design now built: release 1.0's partition, the ECO to release 1.1's partition, the
-# compact top of release 1.2 and the ECOs of releases 1.3 and 1.4 on it; the sign-off command on the
-# partition's ECO configuration and on release 1.4's top, then the own checks on their outputs with the flat
+# release 1.5, the design now built: release 1.0's partition, the ECO to release 1.1's partition, the
+# compact top of release 1.2 and the ECOs of releases 1.3, 1.4 and 1.5 on it; the sign-off command on the
+# partition's ECO configuration and on release 1.5's top, then the own checks on their outputs with the flat
 # hold floor of +5 ps; the partition's whole run must exist before the top's, whose levels check reads it
 signoff:
+	$(MAKE) eco4-layout
+	$(MAKE) eco1-check-floorplan eco1-image compact-checks eco4-image
+	$(MAKE) eco1-partition-signoff
+	$(MAKE) eco4-signoff
+	$(MAKE) checks-eco4
+
+# release 1.4's layouts and configuration
+signoff-1.4:
 	$(MAKE) eco3-layout
 	$(MAKE) eco1-check-floorplan eco1-image compact-checks eco3-image
 	$(MAKE) eco1-partition-signoff

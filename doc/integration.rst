@@ -416,10 +416,11 @@ budgets*.
 
 Every input is timed behind a ``BUFx4_ASAP7_75t_R``. The reset pins are
 asynchronous. Inside the block the paths from ``rst_n`` are bounded by two
-core periods, since that pin also forces the readies low and, from release
-1.4, gates each link's ``row_valid``. The paths from
-``ring_rst_n`` are bounded by 20,000 ps and those from ``trst_n`` by
-40,000 ps. ``scan_en`` and ``test_mode`` are static in each mode.
+core periods, since that pin also forces the readies low and gates each
+link's ``row_valid``. The paths from ``ring_rst_n``, which forces
+``ring_in_ready`` low and gates ring node 8's ``ring_in_valid``, are bounded
+by 20,000 ps, and those from ``trst_n`` by 40,000 ps. ``scan_en`` and
+``test_mode`` are static in each mode.
 
 Clocks and resets
 -----------------

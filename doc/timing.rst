@@ -310,11 +310,12 @@ Every exception in the files has its reason in a comment above it.
      - top, all modes
      - The pin is asynchronous. It is synchronized inside and also forces
        ``row_ready`` and ``srch_req_ready`` low and gates each link's
-       ``row_valid`` (release 1.4), which must happen before the synchronized
-       reset acts, two cycles after the pin at the soonest.
+       ``row_valid``, which must happen before the synchronized reset acts,
+       two cycles after the pin at the soonest.
    * - the same from ``ring_rst_n``, 20,000
      - top, all modes
-     - As ``rst_n``, for ``ring_in_ready`` and the ring domain.
+     - As ``rst_n``, in the ring domain: the pin forces ``ring_in_ready``
+       low and gates ring node 8's ``ring_in_valid``.
    * - ``set_max_delay -ignore_clock_latency`` 40,000 from ``trst_n``,
        ``set_false_path -hold``
      - top, all modes
@@ -427,6 +428,14 @@ or is data held stable under a synchronized handshake.
 Outside test mode the core reset's test-mode multiplexer keeps a redundant
 term that joins the ``rst_n`` pin to the reset pipeline. ``test_mode`` = 0
 masks it, so the pin acts only through the synchronizer.
+
+The ``rst_n`` pin also reaches each link's input registers through the gate
+on the link's ``row_valid``, and the ``ring_rst_n`` pin reaches ring node 8's
+registers through the gate on ``ring_in_valid``, so that a link or the node
+takes a transfer only when its port does. An edge that meets the pin's fall
+may be taken or not, as by the source or the ring host, and the synchronized
+reset clears the link or the node two to four cycles later. The sign-off
+configuration lists both as crossings of scheme ``other`` with that reason.
 
 At the top, each top scan segment ends on a ``clk`` register that drives the
 ``scan_in`` pin of a partition, so the hop is a ``clk`` path in every mode and

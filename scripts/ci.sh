@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-steps=(lock function-eco1 function-eco3 early-eco1 ci-partition early-partition cluster-synth early-eco3)
+steps=(lock function-eco1 function-eco4 early-eco1 ci-partition early-partition cluster-synth early-eco4)
 passed=0
 failed=0
 failures=()

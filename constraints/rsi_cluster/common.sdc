@@ -69,11 +69,11 @@ set_output_delay {*}$core -max 4000 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 
 # asynchronous resets
-# rst_n is asserted at any time and synchronized inside, but it also forces row_ready and srch_req_ready low. The synchronized reset acts two cycles after the pin at the soonest, so the readies must fall within two core periods.
+# rst_n is asserted at any time and synchronized inside, but it also forces row_ready and srch_req_ready low and gates each link's row_valid. The synchronized reset acts two cycles after the pin at the soonest, so the readies and the gated valids must fall within two core periods.
 set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports rst_n]
 # rst_n has no clock, so it has no hold relation to any register edge.
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n is synchronized inside and forces ring_in_ready low. Like rst_n, it must act within two periods of its clock.
+# ring_rst_n is synchronized inside, forces ring_in_ready low and gates ring node 8's ring_in_valid. Like rst_n, it must act within two periods of its clock.
 set_max_delay -ignore_clock_latency 20000 -from [get_ports ring_rst_n]
 # ring_rst_n has no clock, so it has no hold relation to any register edge.
 set_false_path -hold -from [get_ports ring_rst_n]
