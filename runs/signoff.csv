@@ -94,6 +94,25 @@ rsi_cluster_eco3,setup_slack_ns,0.027182
 rsi_cluster_eco3,synth_cells,23319
 rsi_cluster_eco3,timed_endpoints,92174
 rsi_cluster_eco3,wire_length_um,1.02348e+06
+rsi_cluster_eco4,bench_lost_cycles_per_step,56
+rsi_cluster_eco4,bench_peak_end_ns,4376
+rsi_cluster_eco4,bench_peak_start_ns,648.5
+rsi_cluster_eco4,bench_read_latency_cycles,6
+rsi_cluster_eco4,bench_write_latency_cycles,6
+rsi_cluster_eco4,cell_area_um2,5985.28
+rsi_cluster_eco4,core_area_um2,225008
+rsi_cluster_eco4,die_area_um2,226840
+rsi_cluster_eco4,excepted_endpoints,5126
+rsi_cluster_eco4,exceptions,30
+rsi_cluster_eco4,hold_slack_ns,0.008694
+rsi_cluster_eco4,max_delays_ns,73
+rsi_cluster_eco4,multicycles,19
+rsi_cluster_eco4,period_ns,1
+rsi_cluster_eco4,power_mw,466.398
+rsi_cluster_eco4,setup_slack_ns,0.027182
+rsi_cluster_eco4,synth_cells,23244
+rsi_cluster_eco4,timed_endpoints,92174
+rsi_cluster_eco4,wire_length_um,1.02358e+06
 rsi_partition,bench_lost_cycles_per_step,56
 rsi_partition,bench_peak_end_ns,4376
 rsi_partition,bench_peak_start_ns,648.5
