@@ -4,9 +4,39 @@ Release notes
 Alicante-RSI is released as two signed-off layouts, the partition
 ``rsi_partition`` and the top ``rsi_cluster`` that holds eight copies of it.
 Each release is named by a commit. ``make signoff`` builds and judges the
-newest release, 1.4, from a clean checkout, and ``make signoff-1.3``, ``make
-signoff-1.2``, ``make signoff-1.1`` and ``make signoff-release`` the earlier
-ones.
+newest release, 1.5, from a clean checkout, and ``make signoff-1.4``, ``make
+signoff-1.3``, ``make signoff-1.2``, ``make signoff-1.1`` and ``make
+signoff-release`` the earlier ones.
+
+Release 1.5
+-----------
+
+Release 1.5 keeps release 1.4's partition e1 and changes its routed top e4 by
+one scripted ECO (e5, record *Top e5*). Ring node 8's ``ring_in_valid`` is
+gated by the ``ring_rst_n`` pin, as the port's ``ring_in_ready`` is, so the
+node takes a flit only when the ring port transfers it. In release 1.4 the
+node could take a flit in the two to four ``ring_clk`` cycles between the
+pin's fall and the synchronized ring reset; a ``WM_RESET`` data flit taken
+there could reach the core domain through a configuration transfer that
+started in those cycles and clear a watermark entry that the ring reset must
+keep. The change is ``eco/rtl4.patch``, with the testbench's
+``eco/tb4.patch``, whose ``ring_reset`` run now cuts ``WM_RESET`` writes with
+ring resets and fails on release 1.4's RTL. One AND gate is added behind the
+port's input buffer and 3 nets routed again; the top's timing is unchanged
+(setup +27.2 ps at SS, hold +8.7 ps at FF).
+
+On a clean checkout of ``3e0ef93`` (the layouts and the partition's run built
+at ``1948d86``, whose build inputs are the same) the steps of ``make
+signoff`` with ``SIGNOFF_FLAGS=--release`` ended in ``SIGNOFF PASS
+rsi_partition_eco1`` (30 checks) and ``SIGNOFF PASS rsi_cluster_eco4`` (31
+checks): setup +27.2 ps at SS, hold +8.7 ps at FF, drop 1.34%, 466.40 mW, 0
+DRC on the drawn windows, lines and branches 100%, mutants 96.7% and control
+90%. Its own checks passed 66 of 66, with flat setup +28.8 ps at SS and flat
+hold +8.7 ps at SS and +6.7 ps at FF. The README gives the table.
+
+.. image:: images/rsi_cluster_eco4.png
+   :width: 560
+   :alt: routed top e5
 
 Release 1.4
 -----------
@@ -30,7 +60,9 @@ rsi_partition_eco1`` (30 checks) and ``SIGNOFF PASS rsi_cluster_eco3`` (31
 checks): setup +27.2 ps at SS, hold +8.7 ps at FF, drop 1.34%, 466.40 mW, 0
 DRC on the drawn windows, lines and branches 100%, mutants 96.7% and control
 90%. Its own checks passed 66 of 66, with flat setup +28.8 ps at SS and flat
-hold +8.7 ps at SS and +6.7 ps at FF. The README gives the table.
+hold +8.7 ps at SS and +6.7 ps at FF. ``make signoff-1.4`` builds and
+judges it again; its ECO script and patches stay in the build, since release
+1.5 starts from its routed top.
 
 .. image:: images/rsi_cluster_eco3.png
    :width: 560

@@ -122,3 +122,5 @@ e3,cluster,hold ECO on e2,46.3,0,8.7,,0,5984,45155
 e3,cluster,record run,46.3,0,8.7,,0,5984,45155
 e4,cluster,ECO on e3,27.2,0,8.7,,,5985,45163
 e4,cluster,record run,27.2,0,8.7,,0,5985,45163
+e5,cluster,ECO on e4,27.2,0,8.7,,,5985,45164
+e5,cluster,record run,27.2,0,8.7,,0,5985,45164
