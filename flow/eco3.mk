@@ -30,13 +30,16 @@ ECO3_STAGES = $(ECO3_CLUSTER_BUILD)/stages
 ECO3_RESULTS = $(ECO3_CLUSTER_BUILD)/flow/results/asap7/rsi_cluster/base
 ECO3_FLOW = $(subst WORK_HOME=$(ECO2_CLUSTER_BUILD)/,WORK_HOME=$(ECO3_CLUSTER_BUILD)/,$(ECO2_FLOW))
 
-$(ECO3_RESULTS)/6_final.def: $(ECO2_RESULTS)/6_final.def $(REPO_ROOT)/scripts/eco3_cluster.tcl
+# each link's valid gated by rst_n, as its port's row_ready is
+ECO3_GATES = $(foreach link,0 1 2 3 4 5 6 7,row_valid[$(link)] row_ready[$(link)] rst_n eco_link_valid_$(link))
+
+$(ECO3_RESULTS)/6_final.def: $(ECO2_RESULTS)/6_final.def $(REPO_ROOT)/scripts/eco_port_gates.tcl
 	rm -rf $(ECO3_STAGES) $(ECO3_CLUSTER_BUILD)/flow && mkdir -p $(ECO3_STAGES) $(ECO3_RESULTS) \
 	  $(ECO3_CLUSTER_BUILD)/flow/logs/asap7/rsi_cluster/base
 	cd $(ECO3_STAGES) && ECO_THREADS=$(ECO2_THREADS) ECO_STAGES=$(ECO3_STAGES) \
-	  ECO_START_DB=$(ECO2_RESULTS)/6_final.odb ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 \
+	  ECO_START_DB=$(ECO2_RESULTS)/6_final.odb ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_GATES="$(ECO3_GATES)" \
 	  ECO_FILL_CELLS="$(COMPACT_FILL_CELLS)" \
-	  $(call layout_script,$(REPO_ROOT)/scripts/eco3_cluster.tcl,$(ECO3_STAGES)/eco.log)
+	  $(call layout_script,$(REPO_ROOT)/scripts/eco_port_gates.tcl,$(ECO3_STAGES)/eco.log)
 	cp $(ECO2_RESULTS)/6_final.sdc $(ECO3_RESULTS)/
 	cp $(ECO3_STAGES)/3_route.odb $(ECO3_RESULTS)/6_final.odb
 	cp $(ECO3_STAGES)/3_route.v $(ECO3_RESULTS)/6_final.v

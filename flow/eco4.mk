@@ -30,14 +30,14 @@ ECO4_STAGES = $(ECO4_CLUSTER_BUILD)/stages
 ECO4_RESULTS = $(ECO4_CLUSTER_BUILD)/flow/results/asap7/rsi_cluster/base
 ECO4_FLOW = $(subst WORK_HOME=$(ECO3_CLUSTER_BUILD)/,WORK_HOME=$(ECO4_CLUSTER_BUILD)/,$(ECO3_FLOW))
 
-$(ECO4_RESULTS)/6_final.def: $(ECO3_RESULTS)/6_final.def $(REPO_ROOT)/scripts/eco4_cluster.tcl
+$(ECO4_RESULTS)/6_final.def: $(ECO3_RESULTS)/6_final.def $(REPO_ROOT)/scripts/eco_port_gates.tcl
 	rm -rf $(ECO4_STAGES) $(ECO4_CLUSTER_BUILD)/flow && mkdir -p $(ECO4_STAGES) $(ECO4_RESULTS) \
 	  $(ECO4_CLUSTER_BUILD)/flow/logs/asap7/rsi_cluster/base
 	cd $(ECO4_STAGES) && ECO_THREADS=$(ECO2_THREADS) ECO_STAGES=$(ECO4_STAGES) \
 	  ECO_START_DB=$(ECO3_RESULTS)/6_final.odb ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 \
-	  ECO_VALID_PORT=ring_in_valid ECO_READY_PORT=ring_in_ready ECO_RESET_PORT=ring_rst_n \
+	  ECO_GATES="ring_in_valid ring_in_ready ring_rst_n eco_ring_valid" \
 	  ECO_FILL_CELLS="$(COMPACT_FILL_CELLS)" \
-	  $(call layout_script,$(REPO_ROOT)/scripts/eco4_cluster.tcl,$(ECO4_STAGES)/eco.log)
+	  $(call layout_script,$(REPO_ROOT)/scripts/eco_port_gates.tcl,$(ECO4_STAGES)/eco.log)
 	cp $(ECO3_RESULTS)/6_final.sdc $(ECO4_RESULTS)/
 	cp $(ECO4_STAGES)/3_route.odb $(ECO4_RESULTS)/6_final.odb
 	cp $(ECO4_STAGES)/3_route.v $(ECO4_RESULTS)/6_final.v

@@ -3,7 +3,9 @@ Top e4: a link takes a beat only when its port transfers it
 
 e4 is release 1.4's top: release 1.3's routed top e3 with one change written
 by ``scripts/eco3_cluster.tcl`` on its routed database (``make
-eco3-cluster``, 7 threads, 5 seconds, then the flow's GDS merge). The
+eco3-cluster``, 7 threads, 5 seconds, then the flow's GDS merge). From
+release 1.5 on, ``scripts/eco_port_gates.tcl`` writes the same gates, and
+the e4 it builds is byte-equal in DEF and netlist (record *Top e5*). The
 partition e1 is unchanged. The RTL change is ``eco/rtl3.patch`` and the
 testbench's ``eco/tb3.patch``, which make applies after release 1.3's four
 patches (``make eco3-source``); ``make eco3-synth`` synthesizes the patched

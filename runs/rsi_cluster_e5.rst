@@ -2,8 +2,9 @@ Top e5: ring node 8 takes a flit only when the ring port transfers it
 =====================================================================
 
 e5 is release 1.5's top: release 1.4's routed top e4 with one change written
-by ``scripts/eco4_cluster.tcl`` on its routed database (``make
-eco4-cluster``, 7 threads, 5 seconds, then the flow's GDS merge). The
+on its routed database (``make eco4-cluster``, 7 threads, 5 seconds, then the
+flow's GDS merge) by ``scripts/eco_port_gates.tcl``, the script that also
+writes e4's gates. The
 partition e1 is unchanged. The RTL change is ``eco/rtl4.patch`` and the
 testbench's ``eco/tb4.patch``, which make applies after release 1.4's six
 patches (``make eco4-source``); ``make eco4-synth`` synthesizes the patched
@@ -126,6 +127,14 @@ mutants 96.7% and control 90%.
 
 The top DEF rebuilt there equals the one of the record run byte for byte,
 and both equal the first build of e5 in the working checkout.
+
+Those runs wrote e4 and e5 with two scripts, ``scripts/eco3_cluster.tcl``
+and ``scripts/eco4_cluster.tcl``, which shared their netlist walks and their
+legalize and route steps line for line. They were then joined into
+``scripts/eco_port_gates.tcl``, which takes the gates to add from
+``ECO_GATES``. Rebuilt with it from e3, e4's and e5's DEF and netlist are
+byte-equal to the release run's, and their GDS differ only in the date
+records (``BGNLIB`` and ``BGNSTR``).
 
 Before and after:
 

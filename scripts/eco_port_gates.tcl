@@ -1,8 +1,13 @@
-# ECO on the routed top e3: each link's valid is gated by the rst_n pin, as its port's row_ready is, so that
-# a link takes a beat only where the port transfers it. One AND gate a link, legalized with every other cell
-# held, and only the touched nets routed again. OpenROAD commands.
+# ECO on a routed top: an input port's valid is gated by the reset pin's net of the gate that drives the
+# port's ready, so that the logic behind the port takes a transfer only where the port takes it. For each
+# entry of ECO_GATES (valid port, ready port, reset port, name) one AND gate behind the valid's input
+# buffer, legalized with every other cell held, and only the touched nets routed again. OpenROAD commands.
 set_thread_count $::env(ECO_THREADS)
 set stages $::env(ECO_STAGES)
+set gates $::env(ECO_GATES)
+if {[llength $gates] == 0 || [llength $gates] % 4 != 0} {
+  error "eco: ECO_GATES must hold valid port, ready port, reset port and name for each gate"
+}
 
 read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
@@ -72,29 +77,27 @@ proc fed_from {net port} {
   return 0
 }
 
-set reset_pin [port_net rst_n]
 set touched [dict create]
-
 set added {}
-for {set link 0} {$link < 8} {incr link} {
-  # the port's gate takes the pin's reset and the link's ready register
-  set ready_gate [port_driver [port_net "row_ready\[$link\]"]]
+foreach {valid_port ready_port reset_port name} $gates {
+  # the port's gate takes the reset pin and the ready of the logic behind the port
+  set ready_gate [port_driver [port_net $ready_port]]
   set reset_net ""
   foreach pin [signal_inputs $ready_gate] {
-    if {[fed_from [$pin getNet] $reset_pin]} {
+    if {[fed_from [$pin getNet] [port_net $reset_port]]} {
       set reset_net [$pin getNet]
     }
   }
   if {$reset_net eq "" || [llength [signal_inputs $ready_gate]] != 2} {
-    error "eco: [$ready_gate getName] does not gate row_ready\[$link\] with rst_n"
+    error "eco: [$ready_gate getName] does not gate $ready_port with $reset_port"
   }
 
   # the gate takes over every load of the port's input buffer, in the low threshold and sized by fanout,
-  # since the valid's path from the port is among the top's longest; the port keeps its buffer
-  set valid [port_net "row_valid\[$link\]"]
+  # since a valid's path from its port can be among the top's longest; the port keeps its buffer
+  set valid [port_net $valid_port]
   set input_buffer [lindex [$valid getITerms] 0]
   if {[llength [$valid getITerms]] != 1 || ![is_repeater [$input_buffer getInst]]} {
-    error "eco: row_valid\[$link\] has no input buffer of its own"
+    error "eco: $valid_port has no input buffer of its own"
   }
   set buffered [$input_buffer getInst]
   set valid [[$buffered findITerm Y] getNet]
@@ -105,12 +108,12 @@ for {set link 0} {$link < 8} {incr link} {
     }
   }
   set size [expr {[llength $loads] == 1 ? 2 : ([llength $loads] <= 3 ? 4 : 6)}]
-  set gate [odb::dbInst_create $block [$db findMaster AND2x${size}_ASAP7_75t_L] eco_link_valid_$link]
+  set gate [odb::dbInst_create $block [$db findMaster AND2x${size}_ASAP7_75t_L] $name]
   set location [$buffered getLocation]
   $gate setLocation [lindex $location 0] [lindex $location 1]
   $gate setPlacementStatus PLACED
   lappend added $gate
-  set gated [odb::dbNet_create $block eco_link_valid_${link}_net]
+  set gated [odb::dbNet_create $block ${name}_net]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $gated
@@ -121,7 +124,8 @@ for {set link 0} {$link < 8} {incr link} {
   foreach net [list $valid $reset_net $gated] {
     dict set touched [$net getName] $net
   }
-  puts "eco: link $link, [$gate getName] on [$valid getName] and [$reset_net getName], behind [$buffered getName], [llength $loads] loads, AND2x$size"
+  puts "eco: [$gate getName] on [$valid getName] and [$reset_net getName], behind [$buffered getName],\
+    [llength $loads] loads, AND2x$size; $ready_port gate [$ready_gate getName]"
 }
 global_connect
 write_db $stages/1_edit.odb
